@@ -82,8 +82,9 @@ after another. Within a segment, the words are the segment's messages in the
 order they were written. ``first`` marks the first word of a segment and
 ``last`` its last word (both on a segment of one word). ``length`` is the
 segment's word count, 1 to 16, on every word of the segment. The words of one
-segment may be separated by idle cycles of that lane when credits run out. A
-lane's data bits are undefined while its valid bit is low.
+segment may be separated by idle cycles of that lane when credits run out.
+While a lane's valid bit is low, its first, last and length bits are zero and
+its data bits are undefined.
 
 Credit return (north edge, centre)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +137,8 @@ port                   dir   description
 ``irq``                out   interrupt, from an ``hclk`` flop
 =====================  ====  ======================================================
 
-Only ``haddr[4:2]`` decode registers. Byte lanes are not supported: a write of
+Only ``haddr[4:2]`` decode registers, and ``hrdata`` is zero outside the data
+phase of a read. Byte lanes are not supported: a write of
 any size writes the whole register from ``hwdata``. An address with no
 register reads zero and ignores writes, with an OKAY response.
 
@@ -213,7 +215,8 @@ is recorded at the same edge: the bit then stays set. A write of one to IRQ
 bit 0 clears ``irq``, unless any enabled event is recorded at the same edge:
 ``irq`` then stays high. Clearing a pending bit does not change ``irq``, and
 acknowledging does not change the pending bits. Changing the mask does not
-change the pending bits or ``irq``. A read returns the value before the edge
+change the pending bits or ``irq``. An event recorded at the edge that ends a
+write to EVT_MASK is judged by the old mask. A read returns the value before the edge
 that ends its data phase.
 
 So the interrupt service order is: read EVT_PENDING, handle and clear the bits
@@ -285,7 +288,9 @@ address phase that follows the first ``hclk`` edge at which ``hresetn`` is
 sampled high is taken.
 
 A fabric reset alone returns the registers to their reset values, clears
-``irq``, and sends the TIMEOUT reset values to the core. A core event whose
+``irq``, and sends the TIMEOUT reset values to the core. The first transfer after
+the release starts two ``hclk`` cycles late, so that an acknowledge still on its
+way for a request that the reset dropped has arrived first. A core event whose
 handshake is in progress when ``hresetn`` is asserted is recorded after the
 release if its flag is still up, subject to the reset mask (which disables
 every event). The core side keeps running.
@@ -392,8 +397,11 @@ for the merge, not only the oldest of a producer. An entry is eligible when:
 * no open segment of its class is urgent (see Flush).
 
 The merge takes the oldest eligible entry by the edge at which it entered the
-intake, and among entries of one edge the lowest producer number. The taken
-entry moves to M and is written in the next cycle. A message that waits on a
+intake, and among entries of one edge the lowest producer number. M holds the
+index of the taken entry and its segment, and the message stays in its entry
+until it is written at the end of the next cycle, which frees the entry. A
+word counts as read for the unread-word rule when its read is issued in the
+same cycle as the merge decision. A message that waits on a
 full segment holds only its own entry, and younger entries go on.
 
 Append
@@ -410,13 +418,19 @@ Flush
 
 A segment is ready when it is full or when it has aged. Once in every 64
 cycles, each segment's age is checked against the TIMEOUT of its class, so
-that an aged segment becomes ready between T and T+64 cycles after its first
-append. A TIMEOUT of zero never ages a segment.
+that an aged segment becomes ready between T and T+64 cycles after the edge of
+its first append. The age is kept as a 17-bit time stamp, and a segment still
+waiting 65,536 cycles after its first append is stamped again 65,536 cycles
+back, so the age never wraps. A TIMEOUT of zero never ages a segment.
 
 A picker chooses one ready segment at a time and registers its choice. It
 takes full segments ahead of aged ones, but after four full segments have been
-picked while an aged segment was ready, it picks an aged one next. Within each
-kind it goes round the segment numbers from the one after its last pick. It
+picked while an aged segment was ready, it picks an aged one next. A segment
+that is both full and aged counts as full. The run of four counts only full
+picks made while an aged segment of a class not already open was ready, and
+it starts again when an aged segment is picked or none is ready. Within each
+kind the picker goes round the segment numbers from the one after its last
+pick of that kind, starting at segment 0 after reset. It
 picks only when a flush stream is free, a staging slot credit is held, and the
 segment's class differs from that of any segment already open.
 
@@ -431,8 +445,12 @@ Two segments, of different classes, can be open at once, one on each value of
 word, in order from word 0, from an open segment whose SRAM the append does not
 write in that cycle. It reads an urgent segment first, then the one that opened
 first. A segment is urgent when an intake entry that is eligible but for the
-unread-word rule waits on it. While a segment is urgent, the merge takes no
-entry of its class, so that the flush can read its SRAM in the next cycles.
+unread-word rule waits on it. Urgency is registered: it is found in one cycle
+and acts in the next. A segment that opens with an entry already waiting on it
+is urgent from its opening. While a segment is urgent, the merge takes no
+entry of another segment of its class, so that the flush can read its SRAM in
+the next cycles. A segment opens on stream 0 if that stream is free, else on
+stream 1, and the flush does not read a segment in the cycle it opens.
 Each read word appears on ``fl_data`` two cycles later. A segment closes when
 its last word has been read, and a new segment may then open in its stream.
 The slice holds 8 slot credits after reset and gets one back on each
@@ -444,10 +462,12 @@ Staging and egress
 ~~~~~~~~~~~~~~~~~~
 
 Lane s keeps slice s's flush words in eight slots of 16 words. Each stream
-takes the next free slot at its first word. Once the last word is in, the slot
-joins the lane's queue of complete slots. The lane sends the slot at the head
-of its queue, one word per cycle while the destination holds credits, and
-returns the slot to the slice on ``fl_credit`` when its last word has left.
+takes the lowest-numbered free slot at its first word. Once the last word is
+in, the slot joins the lane's queue of complete slots. The lane sends the slot
+at the head of its queue, one word per cycle while the destination holds
+credits, and returns the slot to the slice on ``fl_credit`` in the cycle after
+its last word is read from the register file, one cycle before that word
+appears on the egress bus.
 
 Where requests meet
 -------------------
