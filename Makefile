@@ -1,0 +1,33 @@
+# Jinjali-AMQ top-level targets
+SHELL := /bin/bash
+JOBS ?= 8
+
+.PHONY: ci function early latency model place signoff clean
+
+# the CI test command
+ci: function latency
+	$(MAKE) -C flow ci
+	$(MAKE) early
+
+# bench, mutants and the lock at both levels
+function:
+	signoff run signoff/amq_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/amq_slice
+	signoff run signoff/amq.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/amq
+
+# constraints and taps before routing
+early:
+	signoff run signoff/amq_slice.toml --early build/amq_slice/3_2_scan.odb --out build/ci/amq_slice.early
+	$(MAKE) -C flow top-synth
+	signoff run signoff/amq.toml --early build/amq/1_synth.v --out build/ci/amq.early
+
+latency:
+	tests/latency/run
+
+model:
+	$(MAKE) -C model model
+
+place:
+	$(MAKE) -C flow slice-place top-place
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,140 @@
+Jinjali-AMQ implementation plan
+===============================
+
+The active-message queue (AMQ) sits beside the NIC transmit pipe of a
+graph-processing accelerator. Eight compute tiles send it 64-bit active
+messages. The AMQ packs the messages into segments, one segment per destination
+node and handler class, and sends each segment to the NIC as a burst, so that
+the network carries full packets instead of single messages. This document is
+the specification of the design together with its floorplan and clocking. What
+is seen at the ports and registers is specified in Jinjali-AMQ interface.
+
+The design is one top level, ``amq``, with four identical hardened slices,
+``amq_slice``, placed in a row as ``u_slice0`` to ``u_slice3``. Slice s owns
+destinations 16s to 16s+15. It is built in the ASAP7 kit for a core clock of
+1.08 GHz (925.9 ps), and then raised to 1.125 GHz (888.9 ps) by timing ECO on
+the routed databases. The logic is pipelined for 888.9 ps from the first
+synthesis, so that the raise can close without RTL changes.
+
+Data flow
+---------
+
+A message taken at producer port i is held in the ingress buffer of that
+producer, on the south edge of the top. When the top holds an intake credit
+for the message's slice, the message moves to broadcast register B, which
+drives all four slices. Only the owning slice sees ``ing_valid``. The slice
+registers the message, stores it in an intake entry of its producer, and the
+merge picks one entry per cycle to append to its segment. A segment lives in
+the SRAM of its class, at the 16 words of its local destination, and a count
+table in flops says how many words it holds.
+
+A segment is flushed when it is full or when it has aged past the TIMEOUT of
+its class. The flush reads it one word per cycle and sends the words north to
+the slice's staging lane in the top, which holds up to eight complete segments
+in a register file. The lane sends each complete segment on its quarter of the
+256-bit egress bus, one word per cycle, as long as the NIC has granted credits
+for the destination.
+
+Pipeline
+--------
+
+==========  ==================  =====================================================
+edge        where               register
+==========  ==================  =====================================================
+E           top, south band     ingress register A of the producer
+E+1         top, south band     broadcast register B
+E+2         slice, south edge   slice input register
+E+3         slice               intake entry
+E+4         slice               merge register M
+E+5         slice               segment SRAM write and count table update
+==========  ==================  =====================================================
+
+The append loop reads the count of M's segment, writes the SRAM at
+``{local destination, count[3:0]}`` and writes count + 1 back in one cycle, so
+back-to-back appends to one segment run at full rate. The merge counts the
+message in M when it decides whether a segment is full, which keeps that loop
+to one cycle.
+
+A message that meets no older message of its slice and no full segment is
+written at E+5. When its segment has just been picked for a flush, the bar on
+the picked segment and the unread-word rule add up to three cycles. In the
+worst such case the segment is picked at E+3, opens at the edge E+4, word 0 is
+read in the next cycle, the message is merged at E+6 and written at E+7, one
+cycle inside the specification's limit of 8. A message that meets older
+messages waits one cycle for each, and a message for a full segment waits for
+the flush, which can wait for NIC credits. The bound of 8 therefore holds for
+the first kind of message only, and the loaded distribution is measured and
+reported beside it.
+
+Throughput
+----------
+
+The specification asks for 3.5 messages per cycle with uniform destinations,
+which is 0.875 appends per slice per cycle. The flush moves one word per cycle
+and opens the next segment while the current one is still being read, so it
+has no idle cycle between segments and is busy 87.5% of cycles. Each lane
+moves one word per cycle to the egress bus. Since every intake entry is a
+merge candidate, a message that waits on a full segment holds only its own
+entry and the producer's other messages go on.
+
+The flush can lose a cycle when the append writes the SRAM of the only open
+segment. With two segments open, at least one of them can always be read. The
+transaction model measures the effect of these rules together (see
+Jinjali-AMQ models).
+
+Clocks and resets
+-----------------
+
+=========  ===========  ===========  ==========================================
+clock      func         shift        source
+=========  ===========  ===========  ==========================================
+``clk``    925.9 ps     10 ns        west edge pin, balanced trunk to the slices
+``hclk``   2.5 ns       10 ns        west edge pin, register block only
+=========  ===========  ===========  ==========================================
+
+The two clocks are asynchronous. Setup uncertainty is 25 ps and hold
+uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on the
+SRAMs, which have typical views only. Figures that rest on the SRAM views are
+estimates.
+
+The core reset ``rst_n`` is asserted asynchronously at a two-flop synchronizer
+built from the kit's ``DFFASRHQNx1``, the only flops with an asynchronous
+input. Two more ``clk`` stages then make the assertion synchronous, so that no
+other flop sees its reset change between clock edges. The port ready flops and
+the egress valid flops are cleared one cycle before the rest of the core, and
+each slice gets its reset from its own top flop. The fabric reset ``hresetn``
+is released in step with ``hclk``, as AHB requires, and is used directly as a
+synchronous reset in the fabric domain.
+
+Every other flop is a scan flop with a synchronous reset. ``test_mode`` takes
+the core reset from the pin, and ``scan_en`` forces every clock gate open.
+Each slice has four scan chains, and the top adds three core chains and one
+fabric chain, all brought to the top's ``scan_in`` and ``scan_out``.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 595 ps from the top pin to any sink. It is shared as
+245 ps from the top pin to a slice clock pin and 350 ps inside the slice, and
+the trees aim at 200 and 300 ps. Skew is at most 80 ps inside a slice and 100 ps
+across the hierarchy. The clock enters on the west edge, and a balanced trunk
+reaches the four slice clock pins, which sit at the same point of each slice's
+south edge. The top's own flops are balanced to the slices' mean internal
+insertion. The SRAM clock pins hang on the register tree, not on a separate
+macro tree.
+
+Crossings
+---------
+
+Signals between ``clk`` and ``hclk`` cross in two places, each through
+two-flop synchronizers:
+
+* The four TIMEOUT values cross to the core as a held 64-bit word with a
+  request and acknowledge handshake. The word does not change while the
+  request is up.
+* Events cross to the fabric as one sticky flag per kind (nine kinds), each
+  with its own request and acknowledge handshake, so that events of one kind
+  inside one round trip merge.
+
+The fabric side also synchronizes a core "alive" flag, so that it sends the
+TIMEOUT values again after a core reset alone.

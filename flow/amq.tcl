@@ -1,0 +1,73 @@
+# Top floorplan and flow settings
+
+# stack: south band, the slice row, north band; west strip, four slices with channels, east strip
+set core_margin 2.0
+set south_band 35.0
+set north_band 45.0
+set west_strip 12.0
+set east_strip 8.0
+set channel 10.0
+set slice_lef build/amq_slice/views/amq_slice.lef
+
+# routing: M8 and M9 carry power only
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# hardened slices and staging register files
+set macro_lefs [list $slice_lef $platform/lef/fakeregfile_128x64.lef]
+set macro_libs(amq_slice) build/amq_slice/views/amq_slice_@corner@.lib
+set macro_libs(fakeregfile_128x64) $nldm/fakeregfile_128x64.lib
+set regfile_width 8.36
+set regfile_height 33.6
+set macro_halo 2.0
+
+# power grid; M8 and M9 get the extraction rules' resistance, which the platform leaves out
+set strap_pitch 5.4
+set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# placement
+set place_density 0.55
+
+# repair margins (ps)
+set setup_margin 40
+set hold_margin 10
+
+# scan: three core chains and one fabric chain
+set scan_domains {clk {16 17 18} hclk {19}}
+set scan_band 10.0
+set synchronizer_first_stage {*.stage1_reg}
+
+# inputs bounded by set_max_delay instead of an input delay
+set asynchronous_inputs {rst_n}
+
+# targets that the floorplan check holds the placed top to
+set planned_top_layer M7
+set macro_count 8
+set producer_bus prod_msg
+set pin_sides {
+  bottom {prod_*}
+  top {egr_* crd_*}
+  left {clk hclk rst_n hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq scan_en test_mode scan_in* scan_out*}
+}
+
+# Slice outline from its abstract, and the west edge of slice s: the slice pitch is kept on
+# the M5 pitch (48 nm) so that every copy's pins sit on the same tracks.
+proc slice_width {} {
+  set master [[ord::get_db] findMaster amq_slice]
+  expr {[$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+proc slice_height {} {
+  set master [[ord::get_db] findMaster amq_slice]
+  expr {[$master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+proc slice_x {slice} {
+  set pitch [expr {round(([slice_width] + $::channel) / 0.048) * 0.048}]
+  expr {$::west_strip + $slice * $pitch}
+}
+proc outline {} {
+  set width [expr {$::west_strip + 4 * [slice_width] + 3 * $::channel + $::east_strip - 2 * $::core_margin}]
+  set height [expr {$::south_band + [slice_height] + $::north_band}]
+  list $width $height
+}

@@ -1,0 +1,42 @@
+# Top power grid: M1 and M2 rails, M5 to M7 straps, an M6 grid over each slice, and an M8 and M9
+# mesh for the bumps
+source flow/settings.tcl
+load_checkpoint 2_4_taps.odb {}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells and the mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing; pdngen's default packs them tighter.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Each slice has its supply pins on M5 straps; M6 stripes across it join them to the mesh.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells amq_slice -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# register files: M4 supply bars under the M5 straps
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+save_checkpoint 2_5_pdn

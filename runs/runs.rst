@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of ``flow/Makefile``, up to the stage named. Setup slack
+is at the slow corner (SS) and hold slack at the worse of the two repair
+corners, in the functional mode, with 5% OCV, 25 ps of setup uncertainty, scan
+flops and clock gates in place. No clock tree is built yet, so the clocks are
+ideal. Overflow is the final overflow of global placement, and there is no DRC
+count before routing. Cell area counts standard cells and taps, and
+utilization counts cells, taps and macros over the core.
+
+============================  =====  ==============  ========  ========  ======  ========  =====  =========  ===========
+run                           level  stage           WNS (ps)  TNS (ps)  hold    overflow  DRC    cell area  utilization
+                                                                         (ps)                     (um2)
+============================  =====  ==============  ========  ========  ======  ========  =====  =========  ===========
+`slice first synthesis`_      slice  synthesis       n/a       n/a       n/a     n/a       n/a    3,499.6    n/a
+`slice test pins`_ (before)   slice  placement       -149.2    -17,924   +10.2   not kept  n/a    3,839.7    45.3%
+`slice test pins`_ (after)    slice  placement       +37.8     0         +10.4   not kept  n/a    3,761.6    44.8%
+`slice open supply`_          slice  scan chains     n/a       n/a       n/a     not kept  n/a    n/a        42.9%
+slice, current RTL            slice  placement       +40.0     0         +9.3    0.099     n/a    3,632.7    43.9%
+`top crossing bounds`_        top    placement       -404.2    -9,531    +10.0   not kept  n/a    3,421.9    66.4%
+top, current RTL              top    placement       +41.1     0         +9.9    0.098     n/a    3,391.2    66.4%
+============================  =====  ==============  ========  ========  ======  ========  =====  =========  ===========
+
+The RTL changed between the slice runs, so their cell areas differ by more
+than the flow's own changes. The top's utilization includes the four slices as
+macros.
+
+Cell counts
+-----------
+
+Counts are standard cells without taps. The scan swap changes no count, only
+the area (SDFHx1 is 0.0729 um2 larger than DFFHQNx1).
+
+=====  ====================  ====================  =====================  =====================
+level  first synthesis       current synthesis     with scan              after repair
+=====  ====================  ====================  =====================  =====================
+slice  25,628, 3,499.6 um2   20,259, 3,049.8 um2   20,259, 3,417.2 um2    21,832, 3,568.9 um2
+top    18,541, 2,587.2 um2   18,701, 2,607.2 um2   18,701, 2,927.3 um2    20,060, 3,074.9 um2
+=====  ====================  ====================  =====================  =====================
+
+The slice has 5,039 flops and 97 clock gates, the top 4,392 flops, 46 clock
+gates and the two ``DFFASRHQNx1`` of the reset synchronizer. SLVT cells are
+7.1% of the slice and 3.7% of the top after repair.
+
+Run times
+---------
+
+With four threads, the slice takes about 1.5 minutes to synthesize and
+4 minutes from floorplan to placed views, and ``make -C flow ci`` took 3 minutes
+24 seconds from the RTL. The top takes 25 seconds to synthesize and about
+6 minutes from floorplan to its report.
+
+.. _slice first synthesis: slice_first_synthesis.rst
+.. _slice test pins: slice_test_pins.rst
+.. _slice open supply: slice_open_supply.rst
+.. _top crossing bounds: top_crossing_bounds.rst
