@@ -33,7 +33,8 @@ Messages from one producer to one destination in one class leave the egress
 bus in the order the producer sent them. No other order is promised. Messages
 of different classes, of different producers or to different destinations may
 pass one another. Every accepted message leaves the egress bus exactly once,
-provided the NIC returns credits, unless a core reset intervenes.
+provided the NIC returns credits and its segment either fills or has a nonzero
+TIMEOUT for its class, unless a core reset intervenes.
 
 Ports of ``amq``
 ----------------
@@ -324,9 +325,10 @@ E+4     slice               merge register M
 E+5     slice               segment SRAM write, count table update
 ======  ==================  ===============================================
 
-A message that meets no older message of its slice, no message of its slice
-accepted at the same edge from a lower-numbered producer, and no full segment is
-written to its segment SRAM by edge E+8. Without a flush in progress on its
+A message that meets no older message anywhere in its slice (in an intake
+entry or in M), no message of its slice accepted at the same edge from a
+lower-numbered producer, and no full segment is written to its segment SRAM by
+edge E+8. Without a flush in progress on its
 segment it is written at E+5. If its segment is picked for a flush or is being
 read when it arrives, it can wait up to three more cycles (see Flush). Other
 messages wait for older ones, one append per slice per cycle, and a message for
