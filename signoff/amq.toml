@@ -2,6 +2,11 @@
 include = ["signoff/amq.limits.toml", "constraints/amq.ports.toml"]
 design = "design.json"
 
+# The locked planned size is twice the specification's estimate of 17,000 cells, so the
+# ratio is tightened to hold synthesis to 1.5 times that estimate.
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/amq/1_synth.v"
 odb = "build/amq/6_final.odb"

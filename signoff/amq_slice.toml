@@ -2,6 +2,11 @@
 include = ["signoff/amq_slice.limits.toml", "constraints/amq_slice.ports.toml"]
 design = "designs/amq_slice.json"
 
+# The locked planned size is twice the specification's estimate of 20,000 cells, so the
+# ratio is tightened to hold synthesis to 1.5 times that estimate.
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/amq_slice/1_synth.v"
 odb = "build/amq_slice/6_final.odb"
