@@ -138,3 +138,78 @@ two-flop synchronizers:
 
 The fabric side also synchronizes a core "alive" flag, so that it sends the
 TIMEOUT values again after a core reset alone.
+
+Size and the intake depth
+-------------------------
+
+The intake entries are the main lever on the slice's size: each entry is a
+64-bit register with its segment and age bits, and the merge grows with the
+square of the entry count. ``INTAKE_DEPTH`` may be 2 to 4. The flow's
+synthesis of the slice gives 20,263 cells at depth 4 (the first complete RTL
+gave 25,628 before the merge was reworked). A synthesis of the same RTL with
+plain ABC mapping gives 12,424, 14,528 and 17,048 cells at depths 2, 3 and 4,
+so depth 4 is the one nearest the planned 20,000 cells. The transaction model
+sustains 3.72, 3.79 and 3.82 messages per cycle at depths 2, 3 and 4, so the
+throughput does not force a choice, and we keep 4. The top synthesizes to
+18,701 cells. Cell counts are recorded in the table of runs.
+
+Floorplan
+---------
+
+The slice core is sized from its expected routed area, so that utilization is
+53% on the routed slice and still after the ECO rounds. The routed area is the
+synthesized area with every flop swapped for its scan twin, plus taps, about
+five hold buffers on each SRAM input, the clock tree, timing repair (8 to 24%
+on this kit, 16% taken) and a 4% reserve for the ECO, plus 2,809 um2 of SRAM.
+From the first synthesis this came to 7,698 um2, which needs a core of
+14,525 um2 at 53%.
+
+The two stacked SRAMs (84 um) set the north half of the slice, and the top's
+aspect ratio of 1.3:1 sets the shape. The top is four slice outlines wide,
+plus three channels, a 12 um west strip for the register block and an 8 um
+east strip. It is the slice outline high, plus a 35 um south band for the
+ingress and broadcast registers and a 45 um north band for the staging lanes.
+
+=============================  ========================  ==========================
+item                           slice                     top
+=============================  ========================  ==========================
+core                           75.978 x 193.050 um       358.560 x 275.130 um
+die                            78.138 x 195.210 um       362.340 x 278.910 um
+aspect ratio                                             1.30:1
+channels between slices                                  9.99 um (limit 12)
+placed utilization             43.9%                     66.4% (slices as macros)
+=============================  ========================  ==========================
+
+The slice RTL lost 13% of its synthesized area after the first synthesis, and the same sum on the
+current RTL gives 13,490 um2 of core, so the outline holds about four points
+of margin against 53%. It is checked on the first routed slice before it is
+frozen.
+
+Inside the slice, the four ``fakeram_256x64`` stand in two columns of two in
+the north half. The west column is mirrored (MY) and flush with the west core
+edge, the east column is unmirrored (R0) and flush with the east edge, so
+that all SRAM pins face the centre channel, where the merge, append and flush
+logic sits. The intake entries fill the south half in producer order, below
+their ingress pins. Ingress pins (``ing_*``) are on the south edge in producer
+order, with the clock, reset and test pins at its centre, and the flush,
+configuration and event pins are on the north edge. The slice routes on M1 to
+M5.
+
+At the top, the slices stand in a row with identical orientation, so that
+their clock pins sit at the same point of each south edge. Each lane's
+``fakeregfile_128x64`` is in the north band above its slice. Producer pins are
+on the south edge in tile order, the egress lanes on the north edge above
+their slices, the credit return port at the north centre, and the AHB-Lite
+port, the interrupt, the clocks, the resets and the test pins on the west
+edge. The top routes on M1 to M7.
+
+Power
+-----
+
+The slice has M1 and M2 rails and M5 straps, and its supply pins are the M5
+straps. The top has rails, M5 and M6 straps, an M6 macro grid over the slices
+and an M8 and M9 mesh, fed at bump pads 50 um apart on each rail. For the IR
+analysis, each pad is modelled as source points on the straps under its
+16 um width, and each SRAM counts 2.0 mW. The drops of the two levels add, so
+the 3% limit is shared as 0.6% inside the slice and 2.4% at the top.
+At the typical corner's 0.7 V these are 4.2 mV and 16.8 mV.

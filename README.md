@@ -1,0 +1,82 @@
+# Jinjali-AMQ
+
+Jinjali-AMQ is the active-message aggregation queue of a graph-processing NIC.
+Eight compute tiles send it 64-bit active messages; it packs them into
+segments by destination node and handler class and sends each segment to the
+NIC transmit pipe as a burst on a 256-bit egress bus. The top level `amq`
+holds four hardened slices `amq_slice` (16 destinations each, four
+`fakeram_256x64` each) and four `fakeregfile_128x64` staging lanes, and is
+built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
+(888.9 ps) by timing ECO.
+
+![amq placed](runs/amq_placed_small.png)
+
+The placed top (run "top, current RTL" in [runs/runs.rst](runs/runs.rst)):
+four slices in a row, staging register files in the north band, ingress and
+broadcast registers in the south band.
+
+## Targets and results
+
+Figures come from commit `ed00191` unless a row says otherwise. No level is
+signed off: the layout has not been routed yet.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, base | 925.9 ps | placed, ideal clocks: slice WNS +40.0 ps, top +41.1 ps, TNS 0 | runs.rst, "slice, current RTL", "top, current RTL" |
+| core clock, ECO | 888.9 ps | not started | |
+| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model, depth 4) | `signoff --only bench`; `make model` |
+| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under the workload offered at 3.5 per cycle mean 9.8, maximum 598 cycles | `tests/latency/run` |
+| slice cells | about 20,000 | 20,263 after synthesis, 21,832 after repair | runs.rst, cell counts |
+| top cells | about 17,000 | 18,701 after synthesis, 20,060 after repair | runs.rst, cell counts |
+| SLVT share | at most 32% | slice 7.1%, top 3.7% (placed) | `build/*/reports/place_summary.txt` |
+| slice utilization | 53% routed | 43.9% placed | runs.rst |
+| channels between slices | at most 12 um | 9.99 um | floorplan |
+| top aspect ratio | about 1.3:1 | 362.34 x 278.91 um, 1.30:1 | floorplan |
+| insertion delay, skew | 595 / 350 ps, 100 / 80 ps | not measured yet (no clock tree) | |
+| static IR drop | 3% (0.6% slice + 2.4% top) | not run yet | |
+| port budgets, constraints | locked limits | `signoff run --early` passes at both levels (SIGNOFF PARTIAL, no failed item) | CI |
+| bench, coverage, mutants | signoff bars | all 11 runs pass; coverage 100% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 | `signoff --only design,bench,coverage,mutants` |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the models
+(`make model`, `doc/models.rst`), the RTL of both levels, the self-checking
+testbench, the constraints of both levels and modes, and the flow of both
+levels through placement with scan flops stitched into chains.
+
+Open: clock trees, routing, GDS, hand-off views, the full sign-off runs, RTL
+freeze and the 888.9 ps ECO. `signoff/pending` lists the open sign-off items.
+One mutant survives: it changes the reset value of a lane's stream slot
+register, which is written at every stream's first word before it is read, so
+no test at the pins can see it.
+
+## Using it
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: installs what it needs, then `make ci` |
+| `make ci` | bench and mutants at both levels, the latency harness, the slice flow through global placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
+| `make model` | the Murphi models and the transaction model (outside CI, about 5 minutes) |
+| `make place` | both levels from RTL to placement |
+
+The project needs these tools: `signoff` (the machine's sign-off command,
+which judges every level), Yosys with read_slang, OpenROAD, Verilator, Icarus
+Verilog, KLayout, rumur (installed by `make model` from Debian if missing), and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+`build/` holds every result and can be removed; `make` rebuilds it from the
+committed files.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | RTL, one module per file; `amq_pkg.sv` holds `INTAKE_DEPTH` |
+| `sim/` | simulation models of the two memory macros |
+| `tb/` | the top-level testbench |
+| `tests/` | the latency harness and the project's own checks |
+| `model/` | Murphi models and the transaction model |
+| `constraints/` | SDC of each level, with the mode from `SIGNOFF_MODE` |
+| `flow/` | synthesis and OpenROAD scripts, one per stage, driven by `flow/Makefile` |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, plan, models and design review |
+| `runs/` | table of runs, run records and layout pictures |
