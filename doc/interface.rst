@@ -285,8 +285,9 @@ Fabric reset
 ``hresetn`` is sampled at ``hclk`` edges and resets the fabric flops
 synchronously. It must be low for at least 2 ``hclk`` cycles. While it is low,
 no AHB transfer is taken, ``hreadyout`` is high and ``hresp`` is OKAY. An
-address phase that follows the first ``hclk`` edge at which ``hresetn`` is
-sampled high is taken.
+address phase sampled at the first ``hclk`` edge at which ``hresetn`` is sampled
+high is taken, and so is every later one. A master that leaves the same reset
+drives its first address phase to be sampled at the edge after that one.
 
 A fabric reset alone returns the registers to their reset values, clears
 ``irq``, and sends the TIMEOUT reset values to the core. The first transfer after
@@ -483,8 +484,10 @@ append to a segment still being read                   waits until the word it w
                                                        read; the segment is then read first
 message merged in the cycle its segment is picked      written before the segment opens; the
                                                        segment opens in a later cycle
-two open flush streams                                 interleaved one word per cycle, each stream in
-                                                       word order, distinguished by ``fl_stream``
+two open flush streams                                 the segment that opened first is read, word by
+                                                       word; the other is read in a cycle in which the
+                                                       append writes the first one's SRAM or the other
+                                                       is urgent. ``fl_stream`` tells the words apart
 credit return and debit on one counter in one cycle    both apply (see Credit return)
 credit return at 255                                   counter stays 255 and CREDIT_OVERFLOW fires
                                                        unless a debit in that cycle leaves room

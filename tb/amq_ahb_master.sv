@@ -37,6 +37,9 @@ module amq_ahb_master
   bit unsure_phase = 0;
   logic reset_last = 0;
 
+  // first edge that samples hresetn high after it was low
+  longint release_edge = -1;
+
   // An access is one address phase. Kinds other than TAKEN present a
   // transfer that the slave must ignore.
   typedef struct {
@@ -49,6 +52,7 @@ module amq_ahb_master
   access_t accesses [$];
   logic [31:0] read_data [$];
   longint data_edge [$];
+  longint address_edge [$];
 
   function automatic int unsigned draw();
     rng = next_random(rng);
@@ -75,17 +79,22 @@ module amq_ahb_master
 
   // Runs the queued accesses back to back, the address phase of each in the
   // data phase of the one before. Results land in read_data and data_edge.
-  task automatic run();
+  // With 'now' set, the caller is already in the drive window of an hclk
+  // cycle and the first address phase is driven in that cycle.
+  task automatic run(bit now = 0);
     int count;
     access_t previous;
     bit have_previous;
     count = accesses.size();
     read_data.delete();
     data_edge.delete();
+    address_edge.delete();
     have_previous = 0;
-    @(posedge hclk);
+    if (!now)
+      @(posedge hclk);
     for (int k = 0; k <= count; k++) begin
-      #(drive_ns);
+      if (k > 0 || !now)
+        #(drive_ns);
       if (have_previous && previous.write && previous.kind == TAKEN)
         hwdata = previous.data;
       else
@@ -102,6 +111,8 @@ module amq_ahb_master
       end else
         idle_bus();
       @(posedge hclk);
+      if (k < count)
+        address_edge.push_back(edge_count);
       if (have_previous) begin
         read_data.push_back(hrdata);
         data_edge.push_back(edge_count);
@@ -152,6 +163,8 @@ module amq_ahb_master
       if (!read_phase && !unsure_phase && hrdata !== 32'h0)
         fail($sformatf("hclk edge %0d: hrdata %h outside the data phase of a read", edge_count, hrdata));
     end
+    if (hresetn === 1'b1 && reset_last !== 1'b1)
+      release_edge = edge_count;
     read_phase = hsel && htrans[1] && hready && !hwrite && hresetn === 1'b1 && reset_last === 1'b1;
     unsure_phase = hresetn === 1'b1 && reset_last !== 1'b1;
     reset_last = hresetn;

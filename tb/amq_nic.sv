@@ -36,6 +36,7 @@ module amq_nic
   bit manual [DESTS] = '{default: 0};
   logic [10:0] inject [$];
   realtime inject_time = 0;
+  longint inject_edge = -1;
   int overflows = 0;
 
   // returns on the port
@@ -97,6 +98,7 @@ module amq_nic
   function automatic void take_return(int dest, int count, bit injected);
     if (injected) begin
       inject_time = $realtime;
+      inject_edge = cycle;
       void'(inject.pop_front());
     end else
       owed[dest] -= count;

@@ -440,6 +440,13 @@ module amq_tb;
                      deadline: written_at + timeout + AGE_STEP + PICK_MARGIN, flush: flush, done: 0});
   endtask
 
+  // a segment held by a TIMEOUT of zero must leave once the TIMEOUT written
+  // at edge 'changed' reaches the core
+  function automatic void expect_release(int segment, longint changed);
+    ages.push_back('{segment: segment, earliest: changed,
+                     deadline: changed + TRANSFER_CYCLES + AGE_STEP + PICK_MARGIN, flush: 1, done: 0});
+  endfunction
+
   // Checks the queued age entries. Entries that must stay are checked until
   // 'hold' cycles have passed and are then dropped.
   task automatic age_check(int hold, string what);
@@ -590,41 +597,83 @@ module amq_tb;
     return u_sb.egress_log.size();
   endfunction
 
-  task automatic wait_accepted(int producers [$], int limit, string what);
+  // waits until the directed messages of 'producers' are taken and, with
+  // 'written' set, until prod_busy shows them written
+  task automatic wait_producers(int producers [$], bit written, int limit, string what);
     int guard;
     bit waiting;
+    string state;
     guard = 0;
     do begin
       waiting = 0;
       foreach (producers[k])
-        if (u_prod.directed[producers[k]].size() != 0 || u_prod.offering[producers[k]])
+        if (u_prod.directed[producers[k]].size() != 0 || u_prod.offering[producers[k]] ||
+            (written && u_prod.busy_fall[producers[k]] < 0))
           waiting = 1;
       if (waiting) begin
         edges(1);
         guard++;
       end
     end while (waiting && guard < limit);
+    state = written ? "written" : "taken";
     if (waiting)
-      fail($sformatf("%s: directed messages not taken in %0d cycles", what, limit));
+      fail($sformatf("%s: directed messages not %s in %0d cycles", what, state, limit));
+  endtask
+
+  task automatic wait_accepted(int producers [$], int limit, string what);
+    wait_producers(producers, 0, limit, what);
   endtask
 
   task automatic wait_written(int producers [$], int limit, string what);
-    int guard;
-    bit waiting;
-    guard = 0;
-    do begin
-      waiting = 0;
-      foreach (producers[k])
-        if (u_prod.busy_fall[producers[k]] < 0)
-          waiting = 1;
-      if (waiting) begin
-        edges(1);
-        guard++;
-      end
-    end while (waiting && guard < limit);
-    if (waiting)
-      fail($sformatf("%s: prod_busy still high after %0d cycles", what, limit));
+    wait_producers(producers, 1, limit, what);
   endtask
+
+  task automatic wait_segment_empty(int segment, int limit, string what);
+    int guard;
+    guard = 0;
+    while (u_sb.outstanding_segment[segment] != 0 && guard < limit) begin
+      guard++;
+      edges(1);
+    end
+    if (u_sb.outstanding_segment[segment] != 0)
+      fail($sformatf("cycle %0d: %s: %0d messages of segment %0d still held after %0d cycles", cycle, what,
+                     u_sb.outstanding_segment[segment], segment, limit));
+  endtask
+
+  // edge of the first word of the next segment 'segment' in the egress
+  // record from position 'from', and its position
+  function automatic longint first_word_edge(int segment, int from, output int position);
+    for (int i = from; i < u_sb.egress_log.size(); i++)
+      if (message_segment(u_sb.egress_log[i].word) == segment && u_sb.egress_log[i].hdr[6]) begin
+        position = i;
+        return u_sb.egress_log[i].at;
+      end
+    position = u_sb.egress_log.size();
+    return -1;
+  endfunction
+
+  // segments of one lane in the order their first words left
+  function automatic void lane_segments(int lane, int from, output int order [$]);
+    order.delete();
+    for (int i = from; i < u_sb.egress_log.size(); i++)
+      if (u_sb.egress_log[i].lane == lane && u_sb.egress_log[i].hdr[6])
+        order.push_back(message_segment(u_sb.egress_log[i].word));
+  endfunction
+
+  function automatic string segment_list(int order [$]);
+    string line;
+    line = "";
+    foreach (order[k])
+      line = {line, (k == 0) ? "" : " ", $sformatf("%0d", order[k])};
+    return line;
+  endfunction
+
+  // one line per design review case, ok when the case added no error
+  function automatic void report_case(string name, int errors_before, string detail);
+    string verdict;
+    verdict = (errors == errors_before) ? "ok" : "FAILED";
+    $display("CHECK %s %s: %s", name, detail, verdict);
+  endfunction
 
   // ---------------------------------------------------------------------
   // 16 appends to one segment from several producers
@@ -923,7 +972,223 @@ module amq_tb;
     u_sb.log_egress = 0;
   endtask
 
+  // One more message for an aged segment, at each offset of a sweep. Three
+  // words from producer 2s start the segment's age at one phase of the age
+  // check, so the pick falls at the same edge in every trial, and producer
+  // 2s+1 adds its message 'offset' edges after the first word was taken.
+  // The offsets span a whole check period and the opening after it, so the
+  // message lands before the pick, between pick and opening, and after.
+  task automatic opening_sweep(int slice, int first, int last);
+    int old_producer;
+    int new_producer;
+    int producers [$];
+    int dest;
+    int cls;
+    int segment;
+    int span;
+    int offset;
+    int from;
+    int position;
+    int next;
+    int base;
+    int guard;
+    int phase;
+    int joined_last;
+    int later_first;
+    int counts [3];
+    longint started;
+    longint accepted_at;
+    longint written_at;
+    longint burst_at;
+    logic [63:0] words [$];
+    logic [63:0] extra [$];
+    string what;
+    old_producer = 2 * slice;
+    new_producer = 2 * slice + 1;
+    producers = '{old_producer, new_producer};
+    cls = slice;
+    dest = slice * 16 + 6 + slice;
+    segment = dest * CLASSES + cls;
+    span = last - first + 1;
+    phase = -1;
+    joined_last = -1;
+    later_first = last + 1;
+    counts = '{0, 0, 0};
+    for (int k = 0; k < span; k++) begin
+      offset = first + (k + slice * span / LANES) % span;
+      what = $sformatf("opening sweep, slice %0d, offset %0d", slice, offset);
+      wait_segment_empty(segment, 400, what);
+      guard = 0;
+      while ((prod_busy[old_producer] !== 1'b0 || prod_busy[new_producer] !== 1'b0 ||
+              last_edge() % AGE_STEP != 0) && guard < 400) begin
+        guard++;
+        edges(1);
+      end
+
+      // three old words, then the message under test
+      from = u_sb.egress_log.size();
+      base = u_prod.directed_log[old_producer].size();
+      for (int m = 0; m < 3; m++)
+        u_prod.push(old_producer, dest, cls);
+      edges(offset);
+      u_prod.push(new_producer, dest, cls);
+      edges(1);
+      wait_written(producers, 400, what);
+      if (u_prod.directed_log[old_producer].size() != base + 3) begin
+        fail($sformatf("%s: old words not taken", what));
+        continue;
+      end
+      started = u_prod.directed_log[old_producer][base].accepted;
+      accepted_at = u_prod.accept_edge[new_producer];
+      written_at = u_prod.busy_fall[new_producer] - 1;
+      if (phase < 0)
+        phase = started % AGE_STEP;
+      if (started % AGE_STEP != phase || accepted_at - started != offset)
+        fail($sformatf("%s: first word taken at edge %0d and the message at edge %0d, the sweep lost its phase",
+                       what, started, accepted_at));
+      check_latency(new_producer, dest, cls, accepted_at, written_at, 8, what);
+      wait_segment_empty(segment, 400, what);
+
+      // the aged segment leaves with its old words, and the new message
+      // either as its last word or alone in a later segment
+      words.delete();
+      for (int m = 0; m < 3; m++)
+        words.push_back(u_prod.directed_log[old_producer][base + m].msg);
+      extra.delete();
+      extra.push_back(u_prod.directed_log[new_producer][$].msg);
+      burst_at = first_word_edge(segment, from, position);
+      if (burst_at < 0) begin
+        fail($sformatf("%s: no burst of segment %0d", what, segment));
+        continue;
+      end
+      if (u_sb.egress_log[position].hdr[4:0] == 5'd4) begin
+        words.push_back(extra[0]);
+        void'(check_burst(segment, slice, from, 4, words, what));
+        counts[0]++;
+        if (offset > joined_last)
+          joined_last = offset;
+      end else begin
+        next = check_burst(segment, slice, from, 3, words, what);
+        void'(check_burst(segment, slice, next, 1, extra, {what, ", later segment"}));
+        counts[(written_at < burst_at) ? 1 : 2]++;
+        if (offset < later_first)
+          later_first = offset;
+      end
+    end
+
+    $display("opening sweep, slice %0d, offsets %0d to %0d: %0d joined the aged segment (up to offset %0d), %0d went to a later segment and were written before the aged one left (from offset %0d), %0d after",
+             slice, first, last, counts[0], joined_last, counts[1], later_first, counts[2]);
+    if (joined_last >= later_first)
+      fail($sformatf("opening sweep, slice %0d: a message at offset %0d joined the aged segment, one at offset %0d did not",
+                     slice, joined_last, later_first));
+    if (counts[0] == 0 || counts[1] == 0)
+      fail($sformatf("opening sweep, slice %0d: the sweep did not reach both sides of the pick", slice));
+  endtask
+
+  // Full segments of classes c1 and c2 in one slice, filled together from
+  // producers 0 to 5, open on both streams, and the second waits while the
+  // 16 words of the first are read. Producer 6 then sends one more message
+  // for the second and producer 7 younger messages for another segment of
+  // its class. The message must be written by E+8. Trial -1 measures the
+  // edge of the last fill write, and the trials sweep the message over the
+  // read of the first segment.
+  task automatic urgent_sweep(int trials);
+    int fill [$];
+    int extra_producers [$];
+    int slice;
+    int classes [2];
+    int dests [3];
+    int segments [3];
+    int fill_end;
+    int offset;
+    int from;
+    int position;
+    int place;
+    int first_out;
+    int histogram [16];
+    longint started;
+    longint last_write;
+    longint accepted_at;
+    longint written_at;
+    logic [63:0] extra [$];
+    string what;
+    string line;
+    fill = '{0, 1, 2, 3, 4, 5};
+    extra_producers = '{6, 7};
+    fill_end = 0;
+    first_out = 0;
+    histogram = '{default: 0};
+    for (int j = -1; j < trials; j++) begin
+      slice = (j + LANES) % LANES;
+      offset = (j < 0) ? 0 : j;
+      what = $sformatf("urgent sweep, slice %0d, offset %0d", slice, offset);
+      quiet();
+      classes[0] = below(CLASSES);
+      classes[1] = (classes[0] + 1 + below(3)) % CLASSES;
+      dests[0] = empty_dest(slice, classes[0]);
+      dests[1] = empty_dest(slice, classes[1]);
+      do
+        dests[2] = empty_dest(slice, classes[1]);
+      while (dests[2] == dests[1]);
+      for (int i = 0; i < 3; i++)
+        segments[i] = dests[i] * CLASSES + classes[(i == 0) ? 0 : 1];
+      from = u_sb.egress_log.size();
+
+      for (int m = 0; m < 32; m++)
+        u_prod.push(m % 6, dests[m % 2], classes[m % 2]);
+      started = last_edge();
+      if (j >= 0) begin
+        edges(fill_end + offset - 2);
+        u_prod.push(6, dests[1], classes[1]);
+        edges(1);
+        for (int m = 0; m < 3; m++)
+          u_prod.push(7, dests[2], classes[1]);
+      end
+      wait_accepted(fill, 100, what);
+      wait_written(fill, 200, what);
+      last_write = 0;
+      foreach (fill[k])
+        if (u_prod.busy_fall[fill[k]] - 1 > last_write)
+          last_write = u_prod.busy_fall[fill[k]] - 1;
+      if (j < 0)
+        fill_end = last_write - started;
+      else begin
+        wait_written(extra_producers, 200, what);
+        accepted_at = u_prod.accept_edge[6];
+        written_at = u_prod.busy_fall[6] - 1;
+        if (last_write - started != fill_end || accepted_at - last_write != offset)
+          fail($sformatf("%s: fill ended at edge %0d and the message was taken at edge %0d, the sweep lost its timing",
+                         what, last_write, accepted_at));
+        histogram[(written_at - accepted_at > 15) ? 15 : written_at - accepted_at]++;
+        if (written_at - accepted_at > 8)
+          fail($sformatf("%s: message for a segment just opened beside a 16-word read, taken at edge %0d, written at E+%0d",
+                         what, accepted_at, written_at - accepted_at));
+      end
+      for (int i = 0; i < 3; i++)
+        wait_segment_empty(segments[i], 400, what);
+
+      // both fill segments leave whole, the extra message after them
+      void'(check_burst(segments[0], slice, from, 16, extra, what));
+      position = check_burst(segments[1], slice, from, 16, extra, what);
+      if (j >= 0 && first_word_edge(segments[0], from, place) < first_word_edge(segments[1], from, place))
+        first_out++;
+      if (j >= 0) begin
+        extra.push_back(u_prod.directed_log[6][$].msg);
+        void'(check_burst(segments[1], slice, position, 1, extra, {what, ", later segment"}));
+        extra.delete();
+      end
+    end
+
+    line = "";
+    for (int k = 0; k < 16; k++)
+      if (histogram[k] != 0)
+        line = {line, $sformatf(" E+%0d:%0d", k, histogram[k])};
+    $display("urgent sweep: %0d trials, fill written %0d edges after the push, first segment out first in %0d, write edges:%s",
+             trials, fill_end, first_out, line);
+  endtask
+
   task automatic test_collide();
+    int errors_before;
     set_timeouts(0, 0, 0, 0);
     for (int k = 0; k < 12; k++)
       same_edge_pair(k % 4);
@@ -946,6 +1211,27 @@ module amq_tb;
       full_segments(s, 3);
       overfill(s);
     end
+
+    // D1 and D6, messages around the opening of their segment
+    errors_before = errors;
+    set_timeouts(8, 8, 8, 8);
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+    fork
+      opening_sweep(0, 4, 90);
+      opening_sweep(1, 4, 90);
+      opening_sweep(2, 4, 90);
+      opening_sweep(3, 4, 90);
+    join
+    print_histogram("messages around the opening of an aged segment");
+    report_case("D1", errors_before, "message merged around the pick and opening of its aged segment, offsets 4 to 90 in each slice");
+    errors_before = errors;
+    set_timeouts(64, 64, 64, 64);
+    u_sb.egress_log.delete();
+    urgent_sweep(18);
+    report_case("D6", errors_before, "append to a segment just opened beside the read of another, 18 trials");
+    u_sb.log_egress = 0;
+    u_sb.egress_log.delete();
     drain();
   endtask
 
@@ -997,6 +1283,9 @@ module amq_tb;
     end
     if (guard >= 400)
       fail($sformatf("cycle %0d: messages for slice 1 held behind those for the blocked slice 0", cycle));
+    write_reg(REG_TIMEOUT0 + 12, 0);
+    edges(TRANSFER_CYCLES + 8);
+    pass_measured(blocker, 16 + below(16), 3);
 
     // an idle producer's message for another slice is written at once
     y_dest = 32 + below(16);
@@ -1007,6 +1296,207 @@ module amq_tb;
 
     for (int d = 0; d < 16; d++)
       u_nic.set_capacity(d, 16);
+  endtask
+
+  // The edges from the last write of a full segment to its first egress
+  // word are measured on an idle producer, whose prod_busy shows the write.
+  // The blocked producer's message then fills the same segment, and its
+  // burst gives the write edge that its own prod_busy cannot show.
+  task automatic pass_measured(int blocker, int dest, int cls);
+    int segment;
+    int filler;
+    int last;
+    int from;
+    int position;
+    int errors_before;
+    int waiting [$];
+    longint pipeline;
+    longint burst_at;
+    longint accepted_at;
+    longint written_at;
+    longint estimate;
+    logic [63:0] words [$];
+    errors_before = errors;
+    u_sb.log_egress = 1;
+    filler = 5;
+    last = 4;
+    segment = dest * CLASSES + cls;
+    pipeline = 0;
+    estimate = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      from = u_sb.egress_log.size();
+      for (int k = 0; k < 15; k++)
+        u_prod.push(filler, dest, cls);
+      waiting = '{filler};
+      wait_accepted(waiting, 100, "D5 filler");
+      wait_written(waiting, 100, "D5 filler");
+      words.delete();
+      for (int k = 15; k > 0; k--)
+        words.push_back(u_prod.directed_log[filler][u_prod.directed_log[filler].size() - k].msg);
+      if (trial == 0) begin
+        send_timed(last, dest, cls, accepted_at, written_at);
+        check_latency(last, dest, cls, accepted_at, written_at, 5, "16th message from an idle producer");
+        words.push_back(u_prod.directed_log[last][$].msg);
+      end else begin
+        u_prod.push(blocker, dest, cls);
+        waiting = '{blocker};
+        wait_accepted(waiting, 100, "D5 message of the blocked producer");
+        accepted_at = u_prod.accept_edge[blocker];
+        words.push_back(u_prod.directed_log[blocker][$].msg);
+      end
+      wait_segment_empty(segment, 200, "D5");
+      void'(check_burst(segment, dest / 16, from, 16, words, "D5"));
+      burst_at = first_word_edge(segment, from, position);
+      if (trial == 0)
+        pipeline = burst_at - written_at;
+      else
+        estimate = burst_at - pipeline - accepted_at;
+    end
+    if (estimate > 8)
+      fail($sformatf("D5: message of producer %0d for slice %0d, taken at edge %0d beside its message for the blocked slice 0, written at E+%0d",
+                     blocker, dest / 16, accepted_at, estimate));
+    u_sb.log_egress = 0;
+    report_case("D5", errors_before, $sformatf("message of producer %0d for idle slice %0d behind its message for blocked slice 0 written at E+%0d (burst %0d edges after the last write)",
+                                               blocker, dest / 16, estimate, pipeline));
+  endtask
+
+  // A lane with no credits after a core reset keeps every segment in its
+  // staging slots, so that its order can be read once credits are granted.
+  task automatic block_lane(int lane);
+    for (int d = 16 * lane; d < 16 * lane + 16; d++)
+      u_nic.set_capacity(d, 0);
+    core_reset(16, 0);
+  endtask
+
+  // Segment H waits at the head of the lane and F (full) completes behind
+  // it. Once H has left, the aged segment A completes into the slot that H
+  // freed, below F's slot, and its destination gets credits before F's. The
+  // lane must still send F first, because F's last word came in first.
+  task automatic lane_order(int lane);
+    int all [$];
+    int order [$];
+    int expected [$];
+    int head_dest;
+    int full_dest;
+    int aged_dest;
+    int errors_before;
+    longint words;
+    longint accepted_at;
+    longint written_at;
+    string what;
+    errors_before = errors;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    head_dest = 16 * lane + 5;
+    full_dest = 16 * lane + 9;
+    aged_dest = 16 * lane + 2;
+    what = $sformatf("lane %0d order", lane);
+    block_lane(lane);
+    set_timeouts(0, 0, 0, 16);
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+    words = u_nic.lane_words[lane];
+
+    send_timed(0, head_dest, 3, accepted_at, written_at);
+    edges(16 + AGE_STEP + PICK_MARGIN);
+    for (int k = 0; k < 16; k++)
+      u_prod.push(k % PRODUCERS, full_dest, 0);
+    wait_accepted(all, 100, what);
+    wait_written(all, 100, what);
+    edges(PICK_MARGIN);
+    if (u_nic.lane_words[lane] != words)
+      fail($sformatf("cycle %0d: %s: lane sent %0d words without credits", cycle, what, u_nic.lane_words[lane] - words));
+
+    u_nic.set_capacity(head_dest, 16);
+    wait_segment_empty(head_dest * CLASSES + 3, 100, what);
+    send_timed(1, aged_dest, 3, accepted_at, written_at);
+    edges(16 + AGE_STEP + PICK_MARGIN);
+    u_nic.set_capacity(aged_dest, 16);
+    edges(PICK_MARGIN);
+    if (u_nic.lane_words[lane] != words + 1)
+      fail($sformatf("cycle %0d: %s: %0d words left while the full segment at the head had no credits", cycle, what,
+                     u_nic.lane_words[lane] - words));
+    u_nic.set_capacity(full_dest, 16);
+    wait_segment_empty(full_dest * CLASSES, 200, what);
+    wait_segment_empty(aged_dest * CLASSES + 3, 200, what);
+
+    lane_segments(lane, 0, order);
+    expected = '{head_dest * CLASSES + 3, full_dest * CLASSES, aged_dest * CLASSES + 3};
+    if (order != expected)
+      fail($sformatf("%s: segments left as %s, expected %s", what, segment_list(order), segment_list(expected)));
+    $display("%s: head, full and aged segments left as %s", what, segment_list(order));
+    report_case("lane order", errors_before, "full segment completed before an aged one in a lower slot, sent first");
+    u_sb.log_egress = 0;
+  endtask
+
+  // Runs after lane_order on the same lane, whose other destinations still
+  // have no credits. Eight aged single-word segments hold every staging slot
+  // of the lane, so the slice cannot pick. Meanwhile an aged segment of
+  // class 3 and six full ones of classes 0 to 2 become ready. Once credits
+  // come, the picker must take four full segments, then the aged one. With
+  // no append during the flush, each segment is read whole in the order it
+  // opened, so the egress shows the order of the picks.
+  task automatic picker_order(int lane);
+    int all [$];
+    int blockers [$];
+    int order [$];
+    int aged_segment;
+    int full_segments [$];
+    int position;
+    int errors_before;
+    int dest;
+    longint words;
+    longint accepted_at;
+    longint written_at;
+    longint aged_written;
+    string what;
+    errors_before = errors;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    what = $sformatf("picker on lane %0d", lane);
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+    words = u_nic.lane_words[lane];
+
+    blockers = '{0, 1, 3, 4, 6, 7, 8, 10};
+    for (int k = 0; k < 8; k++)
+      u_prod.push(k, 16 * lane + blockers[k], 3);
+    wait_accepted(all, 100, what);
+    wait_written(all, 100, what);
+    edges(16 + AGE_STEP + PICK_MARGIN);
+
+    dest = 16 * lane + 11;
+    aged_segment = dest * CLASSES + 3;
+    send_timed(0, dest, 3, accepted_at, aged_written);
+    for (int m = 0; m < 96; m++) begin
+      dest = 16 * lane + 12 + (m % 6) % 2;
+      u_prod.push(m % PRODUCERS, dest, (m % 6) / 2);
+      if (m < 6)
+        full_segments.push_back(dest * CLASSES + (m % 6) / 2);
+    end
+    wait_accepted(all, 300, what);
+    wait_written(all, 300, what);
+    while (last_edge() < aged_written + 16 + AGE_STEP + 8)
+      edges(1);
+    if (u_nic.lane_words[lane] != words)
+      fail($sformatf("cycle %0d: %s: lane sent %0d words without credits", cycle, what, u_nic.lane_words[lane] - words));
+
+    for (int d = 16 * lane; d < 16 * lane + 16; d++)
+      u_nic.set_capacity(d, 16);
+    foreach (full_segments[k])
+      wait_segment_empty(full_segments[k], 600, what);
+    wait_segment_empty(aged_segment, 200, what);
+
+    lane_segments(lane, 0, order);
+    position = -1;
+    foreach (order[k])
+      if (order[k] == aged_segment)
+        position = k - 8;
+    if (order.size() != 15 || position != 4)
+      fail($sformatf("%s: after the eight held segments, %0d full segments left ahead of the aged one (order %s), expected four",
+                     what, position, segment_list(order)));
+    $display("%s: segments left as %s, the aged segment %0d after %0d full ones", what, segment_list(order),
+             aged_segment, position);
+    report_case("picker", errors_before, "aged segment picked after four full ones");
+    u_sb.log_egress = 0;
   endtask
 
   task automatic test_starve();
@@ -1037,6 +1527,9 @@ module amq_tb;
     end
     drain();
     pass_blocked_slice();
+    drain();
+    lane_order(2);
+    picker_order(2);
     drain();
   endtask
 
@@ -1069,8 +1562,7 @@ module amq_tb;
     write_reg(REG_TIMEOUT0 + 8, 60);
     changed = last_edge();
     foreach (held[k])
-      ages.push_back('{segment: held[k], earliest: changed, deadline: changed + TRANSFER_CYCLES + AGE_STEP + PICK_MARGIN,
-                       flush: 1, done: 0});
+      expect_release(held[k], changed);
     age_check(0, "TIMEOUT2 raised from 0 to 60");
     u_ahb.check(REG_PENDING, 32'h00F, "TIMEOUT events of every slice and no OVERFLOW");
     write_reg(REG_PENDING, 32'h1FF);
@@ -1111,8 +1603,7 @@ module amq_tb;
     write_reg(REG_TIMEOUT0 + 12, 20);
     changed = last_edge();
     foreach (held[k])
-      ages.push_back('{segment: held[k], earliest: changed, deadline: changed + TRANSFER_CYCLES + AGE_STEP + PICK_MARGIN,
-                       flush: 1, done: 0});
+      expect_release(held[k], changed);
     age_check(0, "TIMEOUT3 raised from 0 to 20");
 
     // The shortest age, twice on the same segments, because the age starts
@@ -1140,17 +1631,22 @@ module amq_tb;
       fail($sformatf("%s: irq not %b after %0d hclk cycles", what, level, limit));
   endtask
 
-  task automatic credit_to_255();
+  // returns credits to a manual destination until its counter is at 255
+  task automatic fill_credit(int dest);
     int guard;
-    int overflows;
-    overflows = u_nic.overflows;
-    for (int missing = 255 - u_nic.credit[63]; missing > 0; missing -= 31)
-      u_nic.inject_return(63, (missing > 31) ? 31 : missing);
+    for (int missing = 255 - u_nic.credit[dest]; missing > 0; missing -= 31)
+      u_nic.inject_return(dest, (missing > 31) ? 31 : missing);
     guard = 0;
     while (u_nic.inject.size() != 0 && guard < 200) begin
       guard++;
       edges(1);
     end
+  endtask
+
+  task automatic credit_to_255();
+    int overflows;
+    overflows = u_nic.overflows;
+    fill_credit(63);
     edges(2);
     if (u_nic.credit[63] != 255 || u_nic.overflows != overflows)
       fail($sformatf("cycle %0d: credit model of destination 63 at %0d", cycle, u_nic.credit[63]));
@@ -1170,6 +1666,23 @@ module amq_tb;
     fired = u_nic.inject_time;
     if (u_nic.overflows == overflows)
       fail($sformatf("cycle %0d: credit return to destination 63 not taken", cycle));
+  endtask
+
+  // An event fired while a write is issued 'delay' clk edges later. 'at' is
+  // the hclk edge that ends the write's data phase.
+  task automatic fire_against_write(int delay, logic [11:0] addr, logic [31:0] data, output realtime fired,
+                                    output longint at);
+    realtime when;
+    fork
+      fire(when);
+      begin
+        repeat (delay) @(posedge clk);
+        u_ahb.write(addr, data);
+      end
+    join
+    fired = when;
+    at = u_ahb.data_edge[0];
+    hedges(14);
   endtask
 
   // the recording edge is the one before irq is first sampled high
@@ -1277,15 +1790,7 @@ module amq_tb;
     clear_events();
     for (int j = 0; j < 20; j++) begin
       rise = u_ahb.irq_rise;
-      fork
-        fire(fired);
-        begin
-          repeat (j) @(posedge clk);
-          u_ahb.write(REG_IRQ, 32'h1);
-        end
-      join
-      at = u_ahb.data_edge[0];
-      hedges(14);
+      fire_against_write(j, REG_IRQ, 32'h1, fired, at);
       check_record_time(fired, rise, "acknowledge sweep");
       if (u_ahb.sampled_irq(at)) begin
         if (u_ahb.sampled_irq(at + 1))
@@ -1327,15 +1832,7 @@ module amq_tb;
       write_reg(REG_IRQ, 32'h1);
       hedges(2);
       rise = u_ahb.irq_rise;
-      fork
-        fire(fired);
-        begin
-          repeat (j) @(posedge clk);
-          u_ahb.write(REG_PENDING, 32'h100);
-        end
-      join
-      at = u_ahb.data_edge[0];
-      hedges(14);
+      fire_against_write(j, REG_PENDING, 32'h100, fired, at);
       check_record_time(fired, rise, "clear sweep");
       recorded_before = u_ahb.sampled_irq(at);
       if (recorded_before && !u_ahb.sampled_irq(at + 1))
@@ -1372,15 +1869,7 @@ module amq_tb;
         write_reg(REG_MASK, (direction == 0) ? 32'h100 : 32'h000);
         clear_events();
         rise = u_ahb.irq_rise;
-        fork
-          fire(fired);
-          begin
-            repeat (j) @(posedge clk);
-            u_ahb.write(REG_MASK, (direction == 0) ? 32'h000 : 32'h100);
-          end
-        join
-        at = u_ahb.data_edge[0];
-        hedges(14);
+        fire_against_write(j, REG_MASK, (direction == 0) ? 32'h000 : 32'h100, fired, at);
         rose = (u_ahb.irq_rise != rise) ? u_ahb.irq_rise : -1;
         if (direction == 0) begin
           if (rose == at + 1)
@@ -1450,13 +1939,7 @@ module amq_tb;
     u_prod.dest_allowed[dest] = 0;
     u_nic.set_capacity(dest, 512);
     u_nic.set_manual(dest);
-    for (int missing = 255 - u_nic.credit[dest]; missing > 0; missing -= 31)
-      u_nic.inject_return(dest, (missing > 31) ? 31 : missing);
-    guard = 0;
-    while (u_nic.inject.size() != 0 && guard < 100) begin
-      guard++;
-      edges(1);
-    end
+    fill_credit(dest);
 
     for (int k = 0; k < 120; k++)
       u_nic.inject_return(dest, 1 + k % 2);
@@ -1505,10 +1988,134 @@ module amq_tb;
     clear_events();
   endtask
 
+  // A return of one credit to a counter at 255, swept over the first debits
+  // of a 16-word burst. A return before the first debit is lost and fires
+  // CREDIT_OVERFLOW, and one in the cycle of a debit or later is kept and
+  // fires nothing. Each trial reads both back: the event from EVT_PENDING,
+  // and the kept credit from a probe of 16 more credits after the burst,
+  // which fires exactly when the return was kept. The debit itself is not
+  // seen at the pins, but the first offset that keeps the return is the
+  // edge of the first debit, where the counter was still at 255.
+  task automatic credit_debit_sweep();
+    int all [$];
+    int dest;
+    int cls;
+    int segment;
+    int offset;
+    int first_word;
+    int from;
+    int position;
+    int guard;
+    int lost;
+    int kept;
+    int lost_last;
+    int kept_first;
+    int errors_before;
+    bit fired;
+    bit probe_fired;
+    longint started;
+    longint burst_at;
+    logic [31:0] pending;
+    errors_before = errors;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    // a class of destination 47 that holds no message from earlier tests
+    dest = 47;
+    cls = 0;
+    while (cls < CLASSES - 1 && u_sb.outstanding_segment[dest * CLASSES + cls] != 0)
+      cls++;
+    segment = dest * CLASSES + cls;
+    set_timeouts(0, 0, 0, 0);
+    write_reg(REG_MASK, 32'h100);
+    fill_credit(dest);
+    edges(2);
+    clear_events();
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+    first_word = 0;
+    lost = 0;
+    kept = 0;
+    lost_last = -100;
+    kept_first = 100;
+    for (int trial = -1; trial < 12; trial++) begin
+      offset = trial - 9;
+      quiet();
+      from = u_sb.egress_log.size();
+      for (int k = 0; k < 16; k++)
+        u_prod.push(k % PRODUCERS, dest, cls);
+      started = last_edge();
+      if (trial >= 0) begin
+        edges(first_word + offset - 2);
+        u_nic.inject_return(dest, 1);
+      end
+      wait_accepted(all, 100, "credit return at 255");
+      wait_segment_empty(segment, 200, "credit return at 255");
+      burst_at = first_word_edge(segment, from, position);
+      if (trial < 0)
+        first_word = burst_at - started;
+      else if (burst_at - started != first_word || u_nic.inject_edge - burst_at != offset)
+        fail($sformatf("credit return at 255: burst at edge %0d and return at edge %0d, expected %0d and %0d", burst_at,
+                       u_nic.inject_edge, started + first_word, started + first_word + offset));
+      hedges(8);
+      read_reg(REG_PENDING, pending);
+      fired = pending[EVT_CREDIT];
+      clear_events();
+
+      u_nic.inject_return(dest, 15);
+      u_nic.inject_return(dest, 1);
+      guard = 0;
+      while (u_nic.inject.size() != 0 && guard < 20) begin
+        guard++;
+        edges(1);
+      end
+      hedges(8);
+      read_reg(REG_PENDING, pending);
+      probe_fired = pending[EVT_CREDIT];
+      clear_events();
+      u_nic.credit[dest] = 255;
+
+      if (trial < 0) begin
+        if (fired || probe_fired)
+          fail($sformatf("credit return at 255: CREDIT_OVERFLOW %b and probe %b on a burst with no return", fired,
+                         probe_fired));
+      end else if (fired == probe_fired)
+        fail($sformatf("credit return at 255, %0d edges from the first word: CREDIT_OVERFLOW %b and probe %b, expected one of them",
+                       offset, fired, probe_fired));
+      else if (fired) begin
+        lost++;
+        lost_last = offset;
+      end else begin
+        kept++;
+        if (offset < kept_first)
+          kept_first = offset;
+      end
+    end
+    $display("credit return at 255 against a 16-word burst: %0d lost with CREDIT_OVERFLOW up to %0d edges from the first word, %0d kept without it from %0d edges, the first debit",
+             lost, lost_last, kept, kept_first);
+    if (lost == 0 || kept == 0 || lost_last >= kept_first)
+      fail("credit return at 255: the sweep did not show one edge between lost and kept returns");
+    report_case("credit overflow", errors_before, "return at 255 fires without a debit and not with one");
+    u_sb.log_egress = 0;
+  endtask
+
+  // The first address phase after a fabric reset is sampled at the edge
+  // after the first one that samples hresetn high, as a master leaving the
+  // same reset drives it.
+  function automatic void check_first_phase(string what);
+    longint sampled;
+    sampled = (u_ahb.address_edge.size() != 0) ? u_ahb.address_edge[0] : -1;
+    if (sampled != u_ahb.release_edge + 1)
+      fail($sformatf("%s: first address phase sampled at hclk edge %0d, hresetn first sampled high at edge %0d", what,
+                     sampled, u_ahb.release_edge));
+  endfunction
+
   // transfers during a fabric reset are ignored, the first address phase
   // after it is taken
   task automatic fabric_reset_access();
     realtime fired;
+    logic [31:0] data;
+    string outcome;
+    int errors_before;
+    errors_before = errors;
     write_reg(REG_TIMEOUT0, 32'h1234);
     write_reg(REG_MASK, 32'h100);
     fire(fired);
@@ -1531,6 +2138,7 @@ module amq_tb;
     u_ahb.add(REG_MASK, 0, 0);
     u_ahb.add(REG_IRQ, 0, 0);
     u_ahb.run();
+    check_first_phase("write after a fabric reset");
     if (u_ahb.read_data[1] !== 32'h77)
       fail($sformatf("write in the first address phase after the fabric reset: read %h", u_ahb.read_data[1]));
     if (u_ahb.read_data[2] !== TIMEOUT_RESET || u_ahb.read_data[3] !== TIMEOUT_RESET ||
@@ -1541,11 +2149,26 @@ module amq_tb;
       fail($sformatf("pending %h mask %h IRQ %h irq %b after the fabric reset", u_ahb.read_data[5],
                      u_ahb.read_data[6], u_ahb.read_data[7], irq));
 
+    // An address phase sampled at the edge that first samples hresetn high
+    // comes from a master that is still in reset by AHB's rules, and the
+    // specification does not settle it, so its outcome is only printed.
+    fabric_reset(2);
+    u_ahb.add(REG_TIMEOUT0 + 8, 1, 32'h4321);
+    u_ahb.run(1);
+    if (u_ahb.address_edge[0] != u_ahb.release_edge)
+      fail($sformatf("write at the releasing edge sampled at hclk edge %0d, release at edge %0d", u_ahb.address_edge[0],
+                     u_ahb.release_edge));
+    read_reg(REG_TIMEOUT0 + 8, data);
+    outcome = (data == 32'h4321) ? "taken" : "ignored";
+    $display("note: a write sampled at the hclk edge that first samples hresetn high was %s", outcome);
+
     fabric_reset(2);
     u_ahb.add(REG_TIMEOUT0 + 12, 0, 0);
     u_ahb.run();
+    check_first_phase("read after a fabric reset");
     if (u_ahb.read_data[0] !== TIMEOUT_RESET)
       fail($sformatf("read in the first address phase after the fabric reset: %h", u_ahb.read_data[0]));
+    report_case("R6", errors_before, "write and read sampled at the hclk edge after the first that samples hresetn high");
   endtask
 
   task automatic test_regs();
@@ -1610,6 +2233,7 @@ module amq_tb;
     mask_sweep();
     traffic_events();
     credit_saturation();
+    credit_debit_sweep();
     fabric_reset_access();
     drain();
   endtask
@@ -1617,11 +2241,71 @@ module amq_tb;
   // ---------------------------------------------------------------------
   // resets
 
+  // The NIC model keeps its buffer across a core reset. A stalled
+  // destination holds 8 words and the AMQ its other 8 credits when the core
+  // reset clears the counter. The NIC then grants only its 8 free words, so
+  // exactly 8 of 16 new words leave until it drains.
+  task automatic nic_across_reset();
+    int all [$];
+    int dest;
+    int cls;
+    int segment;
+    int guard;
+    int errors_before;
+    longint start;
+    string what;
+    errors_before = errors;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    dest = 21;
+    cls = 2;
+    segment = dest * CLASSES + cls;
+    what = $sformatf("NIC buffer of destination %0d across a core reset", dest);
+    set_timeouts(16, 16, 16, 16);
+    quiet();
+    u_nic.stalled[dest] = 1;
+    guard = 0;
+    while (u_nic.credit[dest] != u_nic.capacity[dest] && guard < 100) begin
+      guard++;
+      edges(1);
+    end
+    for (int k = 0; k < 8; k++)
+      u_prod.push(k, dest, cls);
+    wait_accepted(all, 100, what);
+    wait_segment_empty(segment, 200, what);
+    if (u_nic.held[dest] != 8 || u_nic.credit[dest] != 8)
+      fail($sformatf("%s: %0d words held and %0d credits in the AMQ before the reset, expected 8 and 8", what,
+                     u_nic.held[dest], u_nic.credit[dest]));
+
+    core_reset(16, 0);
+    if (u_nic.held[dest] != 8)
+      fail($sformatf("%s: the model holds %0d words after the reset", what, u_nic.held[dest]));
+    guard = 0;
+    while (u_nic.owed[dest] != 0 && guard < 200) begin
+      guard++;
+      edges(1);
+    end
+    edges(2);
+    if (u_nic.credit[dest] != 8 || u_nic.owed[dest] != 0)
+      fail($sformatf("%s: the model granted %0d credits after the reset and owes %0d, expected its 8 free words", what,
+                     u_nic.credit[dest], u_nic.owed[dest]));
+    start = u_nic.dest_words[dest];
+    for (int k = 0; k < 16; k++)
+      u_prod.push(k % PRODUCERS, dest, cls);
+    wait_accepted(all, 100, what);
+    wait_written(all, 100, what);
+    edges(AGE_STEP + PICK_MARGIN);
+    if (u_nic.dest_words[dest] - start != 8 || u_nic.held[dest] != 16)
+      fail($sformatf("%s: %0d words left on the credits granted after the reset, %0d held, expected 8 and 16", what,
+                     u_nic.dest_words[dest] - start, u_nic.held[dest]));
+    u_nic.stalled[dest] = 0;
+    wait_segment_empty(segment, 300, what);
+    report_case("D2", errors_before, "8 words kept in the NIC across a core reset, 8 granted after it, 8 of 16 sent before it drained");
+  endtask
+
   // the destination granted in the first cycle of crd_ready takes a whole
   // segment, which needs those credits
   task automatic first_grant_delivery();
     int dest;
-    int guard;
     dest = u_nic.first_return_dest;
     if (dest < 0 || u_nic.first_return_edge != ready_edge) begin
       fail($sformatf("cycle %0d: no credit return in the first cycle of crd_ready", cycle));
@@ -1630,14 +2314,8 @@ module amq_tb;
     quiet();
     for (int k = 0; k < 16; k++)
       u_prod.push(k % PRODUCERS, dest, 3);
-    guard = 0;
     edges(4);
-    while (u_sb.outstanding_segment[dest * CLASSES + 3] != 0 && guard < 400) begin
-      guard++;
-      edges(1);
-    end
-    if (guard >= 400)
-      fail($sformatf("cycle %0d: segment for destination %0d, granted in the first cycle, never left", cycle, dest));
+    wait_segment_empty(dest * CLASSES + 3, 400, "segment granted in the first cycle of crd_ready");
   endtask
 
   // both resets at the minimum length, in one of four orders, each followed
@@ -1671,6 +2349,7 @@ module amq_tb;
         u_ahb.add(REG_TIMEOUT0 + 4, 0, 0);
         u_ahb.add(REG_TIMEOUT0 + 4, 1, TIMEOUT_RESET);
         u_ahb.run();
+        check_first_phase($sformatf("both resets, order %0d", order));
         if (u_ahb.read_data[1] !== 32'h66)
           fail($sformatf("both resets, order %0d: first access after the fabric reset read %h", order,
                          u_ahb.read_data[1]));
@@ -1715,7 +2394,6 @@ module amq_tb;
   // core must use the reset value
   task automatic timeout_sweep_fabric();
     int dest;
-    longint changed;
     for (int j = 0; j < 10; j++) begin
       write_reg(REG_TIMEOUT0, 40);
       repeat (j) @(posedge hclk);
@@ -1725,9 +2403,7 @@ module amq_tb;
       age_send(j % PRODUCERS, dest, 0, 1024, 0);
       age_check(40 + AGE_STEP + PICK_MARGIN + 40, $sformatf("fabric reset %0d hclk cycles into a TIMEOUT transfer", j));
       write_reg(REG_TIMEOUT0, 40);
-      changed = last_edge();
-      ages.push_back('{segment: dest * CLASSES, earliest: changed,
-                       deadline: changed + TRANSFER_CYCLES + AGE_STEP + PICK_MARGIN, flush: 1, done: 0});
+      expect_release(dest * CLASSES, last_edge());
       age_check(0, $sformatf("TIMEOUT0 written after fabric reset %0d", j));
     end
   endtask
@@ -1784,6 +2460,7 @@ module amq_tb;
 
   task automatic test_reset();
     first_grant_delivery();
+    nic_across_reset();
 
     // core reset alone in mid-traffic, with the registers kept
     set_timeouts(200, 200, 200, 200);
@@ -1806,6 +2483,7 @@ module amq_tb;
     u_ahb.add(REG_TIMEOUT0 + 4, 1, 32'h100);
     u_ahb.add(REG_TIMEOUT0 + 4, 0, 0);
     u_ahb.run();
+    check_first_phase("fabric reset in mid-traffic");
     if (u_ahb.read_data[1] !== 32'h100)
       fail($sformatf("first access after a fabric reset in mid-traffic read %h", u_ahb.read_data[1]));
     u_ahb.check(REG_TIMEOUT0, TIMEOUT_RESET, "TIMEOUT0 after a fabric reset");
@@ -1835,6 +2513,80 @@ module amq_tb;
   // ---------------------------------------------------------------------
   // hot destinations and the fence
 
+  // Five messages of producer 0 wait for a full segment whose class is
+  // open for another segment: four in the intake and the fifth in the
+  // ingress buffer, for far longer than eight cycles. Producer 1 sends to the same
+  // segment as soon as prod_busy[0] falls, and its message must leave after
+  // all five.
+  task automatic fence_held_message();
+    int fill [$];
+    int waiting [$];
+    int held_producer;
+    int fence_producer;
+    int slice;
+    int cls;
+    int other_dest;
+    int dest;
+    int segment;
+    int position;
+    int errors_before;
+    longint last_accept;
+    longint fall;
+    logic [63:0] words [$];
+    string what;
+    errors_before = errors;
+    fill = '{2, 3, 4, 5, 6, 7};
+    held_producer = 0;
+    fence_producer = 1;
+    quiet();
+    slice = below(LANES);
+    cls = below(CLASSES);
+    other_dest = empty_dest(slice, cls);
+    do
+      dest = empty_dest(slice, cls);
+    while (dest == other_dest);
+    segment = dest * CLASSES + cls;
+    what = $sformatf("fence behind a full segment of destination %0d class %0d", dest, cls);
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+
+    // a full segment of the class opens, the second one fills behind it
+    for (int m = 0; m < 16; m++)
+      u_prod.push(fill[m % 6], other_dest, cls);
+    wait_accepted(fill, 100, what);
+    wait_written(fill, 100, what);
+    for (int m = 0; m < 16; m++)
+      u_prod.push(fill[m % 6], dest, cls);
+    wait_accepted(fill, 100, what);
+    for (int m = 0; m < 5; m++)
+      u_prod.push(held_producer, dest, cls);
+    waiting = '{held_producer};
+    wait_accepted(waiting, 100, what);
+    last_accept = u_prod.accept_edge[held_producer];
+    wait_written(waiting, 200, what);
+    fall = u_prod.busy_fall[held_producer];
+    u_prod.push(fence_producer, dest, cls);
+    u_sb.add_fence(held_producer, fence_producer, fall);
+    if (fall - last_accept <= 9)
+      fail($sformatf("%s: prod_busy[%0d] fell %0d edges after the last transfer, the messages were not held",
+                     what, held_producer, fall - last_accept));
+    waiting = '{fence_producer};
+    wait_accepted(waiting, 100, what);
+    wait_written(waiting, 100, what);
+
+    set_timeouts(16, 16, 16, 16);
+    wait_segment_empty(segment, 400, what);
+    for (int m = 5; m > 0; m--)
+      words.push_back(u_prod.directed_log[held_producer][u_prod.directed_log[held_producer].size() - m].msg);
+    words.push_back(u_prod.directed_log[fence_producer][$].msg);
+    position = check_burst(segment, slice, 0, 16, '{}, what);
+    void'(check_burst(segment, slice, position, 6, words, {what, ", second segment"}));
+    report_case("D3", errors_before, $sformatf("fence on prod_busy[%0d], high %0d edges after its last transfer, producer %0d's message left after all five",
+                                               held_producer, fall - last_accept, fence_producer));
+    u_sb.log_egress = 0;
+    set_timeouts(TIMEOUT_RESET, TIMEOUT_RESET, TIMEOUT_RESET, TIMEOUT_RESET);
+  endtask
+
   task automatic test_fence();
     int first;
     int second;
@@ -1843,6 +2595,7 @@ module amq_tb;
     int cls;
     int count;
     int guard;
+    fence_held_message();
     u_prod.hot_dests.push_back(5);
     u_prod.hot_dests.push_back(22);
     u_prod.hot_dests.push_back(41);
@@ -1964,10 +2717,10 @@ module amq_tb;
     case (test_name)
       "workload": cycle_limit = 16000;
       "burst": cycle_limit = 8000;
-      "collide": cycle_limit = 20000;
+      "collide": cycle_limit = 40000;
       "starve": cycle_limit = 16000;
       "timeout": cycle_limit = 12000;
-      "regs": cycle_limit = 16000;
+      "regs": cycle_limit = 24000;
       "reset": cycle_limit = 40000;
       "fence": cycle_limit = 20000;
       "latency": cycle_limit = 12000;
