@@ -294,6 +294,28 @@ specification.
    segment waits until more messages fill it. The message model lets any
    nonempty segment age, so it proves delivery for nonzero TIMEOUT only.
 
+Differences from the specification
+----------------------------------
+
+The specification (Jinjali-AMQ interface, Intake and merge and Flush) was
+settled after the models, from the RTL, and it differs from the pipeline
+model in three rules:
+
+* The specification registers urgency: it is found in one cycle and bars the
+  class in the next. The model bars the class in the same cycle, which is why
+  it needs rule 2 above. With the registered rule, a same-edge message of a
+  higher-numbered producer cannot delay a message's E+5 write, and the bench
+  shows every isolated message written by E+6.
+* The specification counts a word as read when its read is issued in the
+  same cycle as the merge decision. The model does not (rule 5), so it can
+  only be later than the RTL.
+* The specification keeps one round-robin pointer for each kind of pick. The
+  model shares one (rule 7). Both meet the bound of four full picks.
+
+So the model's proofs are of a design close to the RTL but not equal to it.
+The bench and the latency harness hold the RTL itself to E+8 and to the
+ordering rules.
+
 What was not run
 ----------------
 
