@@ -2,10 +2,10 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: ci function early latency model place signoff clean
+.PHONY: ci function early latency scan-check x-check model place signoff clean
 
 # the CI test command
-ci: function latency
+ci: function latency x-check
 	$(MAKE) -C flow ci
 	$(MAKE) early
 
@@ -22,6 +22,13 @@ early:
 
 latency:
 	tests/latency/run
+
+# scan shift through the placed netlists, and unknowns after reset in the RTL
+scan-check:
+	tests/scan/run
+
+x-check:
+	tests/xcheck/run
 
 model:
 	$(MAKE) -C model model
