@@ -12,6 +12,13 @@ FLOW_HOME ?= /opt/orfs/flow
 CLK_PERIOD ?= 925.9
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBS := $(B)/kit
+ROUTE_THREADS ?= 8
+# The slice's views come from its routed database. Until the slice routes, a trial top is placed
+# against views of the placed slice: make top-place VIEW_CHECKPOINT=3_place.odb
+VIEW_CHECKPOINT ?= 6_final.odb
+KIT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 export THREADS FLOW_HOME CLK_PERIOD KIT_LIBS
 
 # $(1) level, $(2) log name, $(3) script, $(4) more environment
@@ -22,7 +29,7 @@ rtl_files = $(patsubst $(ROOT)/%,%,$(wildcard $(addprefix $(ROOT)/,$(1))))
 SLICE_RTL ?= rtl/amq_pkg.sv $(call rtl_files,rtl/amq_slice_*.sv) rtl/amq_seg_ram.sv rtl/amq_clock_gate.sv rtl/amq_sync2.sv rtl/amq_slice.sv
 TOP_RTL ?= rtl/amq_pkg.sv $(filter-out rtl/amq_pkg.sv rtl/amq_slice.sv $(call rtl_files,rtl/amq_slice_*.sv),$(call rtl_files,rtl/amq*.sv))
 
-.PHONY: all place slice-synth slice-place slice-views slice-picture top-synth top-place top-picture ci check-slice check-top clean-slice clean-top FORCE
+.PHONY: all place route views slice-synth slice-place slice-views slice-route slice-picture top-synth top-place top-views top-route top-picture check-clock-amq_slice check-clock-amq ci check-slice check-top clean-slice clean-top FORCE
 all: place
 place: slice-place top-place
 
@@ -64,37 +71,70 @@ $(call stage,$(1),3_1_global_place,2_5_pdn.odb,global_place.tcl)
 $(call stage,$(1),3_2_scan,3_1_global_place.odb,scan_chains.tcl)
 $(call stage,$(1),3_3_repair_design,3_2_scan.odb,repair_design.tcl)
 $(call stage,$(1),3_place,3_3_repair_design.odb,repair_timing.tcl)
+$(call stage,$(1),4_1_cts,3_place.odb,cts_$(1).tcl,$($(1)_CTS_EXTRA))
+$(call stage,$(1),5_1_grt,4_1_cts.odb,global_route.tcl,,THREADS=$(ROUTE_THREADS))
+$(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,,THREADS=$(ROUTE_THREADS))
+$(call stage,$(1),6_1_fill,5_2_route.odb,fill.tcl)
+$(call stage,$(1),6_final,6_1_fill.odb,final.tcl)
+
+# GDS through a run-time copy of the platform's layer map whose LEF paths are absolute, since
+# KLayout counts them from the DEF's folder
+$(ROOT)/$(B)/$(1)/stream.lyt: $(KIT_LYT) $(ROOT)/$(B)/$(1)/sums/6_final.sum
+	sed -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$(KIT_LEFS) $($(1)_LEFS),<lef-files>$$(abspath $$(lef))</lef-files>)|' \
+	  -e 's|<base-path>.*</base-path>|<base-path>$(dir $(KIT_LYT))</base-path>|' $(KIT_LYT) > $$@
+$(ROOT)/$(B)/$(1)/6_final.gds: $(ROOT)/$(B)/$(1)/6_final.odb $(ROOT)/$(B)/$(1)/stream.lyt $(ROOT)/flow/stream.py $(addprefix $(ROOT)/,$($(1)_GDS))
+	cd $(ROOT) && klayout -zz -rd level=$(1) -rd tech=$(B)/$(1)/stream.lyt -rd gds_files="$(KIT_GDS) $($(1)_GDS)" \
+	  -rd allow_empty='$($(1)_EMPTY)' -r flow/stream.py 2>&1 | tee $(B)/$(1)/logs/6_stream.log
+
+# hand-off views, one session a corner
+$(eval $(call content_sum,$(ROOT)/$(B)/$(1)/sums/views.sum,flow/views.tcl flow/settings.tcl flow/$(1).tcl constraints/$(1).sdc,$(VIEW_CHECKPOINT)))
+$(ROOT)/$(B)/$(1)/views/$(1).lef: $(ROOT)/$(B)/$(1)/sums/views.sum $(ROOT)/$(B)/$(1)/$(VIEW_CHECKPOINT)
+	@mkdir -p $$(@D)
+	$$(call OPENROAD,$(1),7_views_slow,views.tcl,CORNER=slow VIEW_CHECKPOINT=$(VIEW_CHECKPOINT))
+	$$(call OPENROAD,$(1),7_views_fast,views.tcl,CORNER=fast VIEW_CHECKPOINT=$(VIEW_CHECKPOINT))
+	$$(call OPENROAD,$(1),7_views_typical,views.tcl,CORNER=typical VIEW_CHECKPOINT=$(VIEW_CHECKPOINT))
+$(ROOT)/$(B)/$(1)/views/$(1).sdc: $(ROOT)/constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(ROOT)/$(B)/$(1)/views/$(1).gds: $(ROOT)/$(B)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(1)_VIEWS := $(addprefix $(ROOT)/$(B)/$(1)/views/$(1),.lef .sdc .gds .v _slow.spef _fast.spef _typical.spef)
+$(ROOT)/$(B)/$(1)/views/$(1).v $(foreach corner,slow fast typical,$(ROOT)/$(B)/$(1)/views/$(1)_$(corner).lib $(ROOT)/$(B)/$(1)/views/$(1)_$(corner).spef): $(ROOT)/$(B)/$(1)/views/$(1).lef
+
+# clock tree check at each corner
+check-clock-$(1): $(ROOT)/$(B)/$(1)/$$(or $$(CHECKPOINT),6_final.odb)
+	$$(call OPENROAD,$(1),check_clock_slow,check_clock_tree.tcl,CHECKPOINT=$$(or $$(CHECKPOINT),6_final.odb) CORNER=slow)
+	$$(call OPENROAD,$(1),check_clock_fast,check_clock_tree.tcl,CHECKPOINT=$$(or $$(CHECKPOINT),6_final.odb) CORNER=fast)
+	$$(call OPENROAD,$(1),check_clock_typical,check_clock_tree.tcl,CHECKPOINT=$$(or $$(CHECKPOINT),6_final.odb) CORNER=typical)
 $(eval $(call content_sum,$(ROOT)/$(B)/$(1)/sums/4_report.sum,flow/report.tcl flow/settings.tcl flow/$(1).tcl constraints/$(1).sdc))
 $(ROOT)/$(B)/$(1)/reports/place_summary.txt: $(ROOT)/$(B)/$(1)/sums/4_report.sum $(ROOT)/$(B)/$(1)/3_place.odb
 	$$(call OPENROAD,$(1),4_report,report.tcl)
 endef
 
-# $(1) level, $(2) checkpoint, $(3) previous checkpoint, $(4) script, $(5) more inputs
+# $(1) level, $(2) checkpoint, $(3) previous checkpoint, $(4) script, $(5) more inputs, $(6) environment
 define stage
 $(eval $(call content_sum,$(ROOT)/$(B)/$(1)/sums/$(2).sum,flow/$(4) flow/settings.tcl flow/$(1).tcl constraints/$(1).sdc))
 $(ROOT)/$(B)/$(1)/$(2).odb: $(ROOT)/$(B)/$(1)/sums/$(2).sum $(ROOT)/$(B)/$(1)/$(3) $(5)
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	$$(call OPENROAD,$(1),$(2),$(4))
+	$$(call OPENROAD,$(1),$(2),$(4),$(6))
 endef
 
 # ---- slice
 amq_slice_RTL = $(SLICE_RTL)
 amq_slice_MACROS = fakeram_256x64
 amq_slice_BLACKBOX =
+amq_slice_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+amq_slice_GDS =
+amq_slice_EMPTY = fakeram_.*
 $(eval $(call level_stages,amq_slice))
 
 SLICE_VIEWS := $(addprefix $(ROOT)/$(B)/amq_slice/views/,amq_slice.lef amq_slice_slow.lib amq_slice_fast.lib amq_slice_typical.lib)
-$(eval $(call content_sum,$(ROOT)/$(B)/amq_slice/sums/views.sum,flow/views.tcl flow/settings.tcl flow/amq_slice.tcl constraints/amq_slice.sdc))
-$(ROOT)/$(B)/amq_slice/views/amq_slice.lef: $(ROOT)/$(B)/amq_slice/sums/views.sum $(ROOT)/$(B)/amq_slice/3_place.odb
-	@mkdir -p $(@D)
-	$(call OPENROAD,amq_slice,views_slow,views.tcl,CORNER=slow)
-	$(call OPENROAD,amq_slice,views_fast,views.tcl,CORNER=fast)
-	$(call OPENROAD,amq_slice,views_typical,views.tcl,CORNER=typical)
-$(filter %.lib,$(SLICE_VIEWS)): $(ROOT)/$(B)/amq_slice/views/amq_slice.lef
 
 slice-synth: $(ROOT)/$(B)/amq_slice/1_synth.v
-slice-place: $(ROOT)/$(B)/amq_slice/reports/place_summary.txt slice-views slice-picture
-slice-views: $(SLICE_VIEWS)
+slice-place: $(ROOT)/$(B)/amq_slice/reports/place_summary.txt slice-picture
+slice-views: $(amq_slice_VIEWS) $(SLICE_VIEWS)
+slice-route: $(ROOT)/$(B)/amq_slice/6_final.gds slice-views $(ROOT)/runs/amq_slice_routed.png
 
 # ---- top
 amq_RTL = $(TOP_RTL)
@@ -102,15 +142,26 @@ amq_MACROS = fakeregfile_128x64 fakeram_256x64
 amq_BLACKBOX = $(SLICE_RTL)
 amq_BLACKBOX_TOP = amq_slice
 amq_FLOORPLAN_EXTRA = $(SLICE_VIEWS)
+amq_LEFS = $(ROOT)/$(B)/amq_slice/views/amq_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+amq_GDS = $(B)/amq_slice/6_final.gds
+amq_EMPTY = fakeregfile_.*
 $(eval $(call level_stages,amq))
 
 top-synth: $(ROOT)/$(B)/amq/1_synth.v
 top-place: $(ROOT)/$(B)/amq/reports/place_summary.txt top-picture
+top-views: $(amq_VIEWS) $(addprefix $(ROOT)/$(B)/amq/views/amq,_slow.lib _fast.lib _typical.lib)
+top-route: $(ROOT)/$(B)/amq/6_final.gds top-views $(ROOT)/runs/amq_routed.png
+
+# both levels routed, with their hand-off views
+route: slice-route top-route
+views: slice-views top-views
 
 # ---- layout pictures
 $(foreach level,amq_slice amq,$(eval $(call content_sum,$(ROOT)/$(B)/$(level)/sums/picture.sum,flow/picture.tcl)))
 $(ROOT)/runs/%_placed.png: $(ROOT)/$(B)/%/sums/picture.sum $(ROOT)/$(B)/%/3_place.odb
-	$(call OPENROAD,$*,picture,picture.tcl,QT_QPA_PLATFORM=offscreen)
+	$(call OPENROAD,$*,picture,picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE=placed)
+$(ROOT)/runs/%_routed.png: $(ROOT)/$(B)/%/sums/picture.sum $(ROOT)/$(B)/%/6_final.odb
+	$(call OPENROAD,$*,picture_routed,picture.tcl,QT_QPA_PLATFORM=offscreen PICTURE=routed)
 slice-picture: $(ROOT)/runs/amq_slice_placed.png
 top-picture: $(ROOT)/runs/amq_placed.png
 

@@ -71,3 +71,37 @@ proc outline {} {
   set height [expr {$::south_band + [slice_height] + $::north_band}]
   list $width $height
 }
+
+# clock trees: LVT buffers, as the flops; the trunk to the slices runs this far below their
+# south edge and is repeated at this distance (um)
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set trunk_drop 6.0
+set trunk_repeat 50.0
+set clock_root_step 22
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 18
+
+# clock tree targets (ps): insertion from the top pin to every sink, slice flops included, and
+# skew across the hierarchy, at each corner; the slew at every clock pin at the typical corner
+set clock_targets(clk) {595 100}
+set clock_targets(hclk) {595 100}
+set clock_slew_limit(typical) 60
+
+# A slice's mean internal insertion (ps) at a corner, from its routed timing view.
+proc block_clock_latency {master corner} {
+  if {$master ne "amq_slice"} { return 0.0 }
+  set view [open build/amq_slice/views/amq_slice_$corner.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    error "no clock tree latency in the slice's $corner view"
+  }
+  return $latency
+}
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# global route: capacity held back on M2 to M7
+set route_adjustment 0.25

@@ -47,3 +47,21 @@ set pin_sides {
   bottom {clk rst_n scan_en test_mode scan_in* scan_out* ing_valid* ing_msg* ing_pop*}
   top {fl_* cfg_timeout* evt_*}
 }
+
+# clock tree: LVT buffers, as the flops
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# clock tree targets (ps): insertion from the slice clock pin and skew over every sink, at each
+# corner, and the slew at every clock pin at the typical corner
+set clock_targets(clk) {350 80}
+set clock_slew_limit(typical) 60
+set clock_insertion_aim 300
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 18
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# global route: capacity held back on M2 to M5 (the platform's 0.25, and 0.20 and 0.15, left overflow at the ingress pins)
+set route_adjustment 0.10

@@ -1,6 +1,7 @@
-# Picture of the placed level for runs/ (headless, through Qt's offscreen platform). Cells are
-# drawn only above a few pixels, hence a fixed resolution rather than a width.
+# Picture of the placed or routed level (PICTURE) for runs/, headless through Qt's offscreen
+# platform. Cells are drawn only above a few pixels, hence a fixed resolution rather than a width.
 source flow/settings.tcl
-load_checkpoint 3_place.odb {}
+set picture $::env(PICTURE)
+load_checkpoint [dict get {placed 3_place.odb routed 6_final.odb} $picture] {}
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  runs/${level}_placed.png
+  runs/${level}_$picture.png

@@ -20,7 +20,41 @@ run                           level  stage           WNS (ps)  TNS (ps)  hold   
 slice, current RTL            slice  placement       +40.0     0         +9.3    0.099     n/a    3,632.7    43.9%
 `top crossing bounds`_        top    placement       -404.2    -9,531    +10.0   not kept  n/a    3,421.9    66.4%
 top, current RTL              top    placement       +41.1     0         +9.9    0.098     n/a    3,391.2    66.4%
+`slice clock tree`_ (before)  slice  clock tree      +40.0     0         -13.7   n/a       n/a    n/a        n/a
+`slice clock tree`_ (after)   slice  clock tree      -14.0     -25.7     -8.3    n/a       n/a    4,267.7    48.2%
+`slice route congestion`_     slice  global route    -193.5    -2,583    -32.4   60        n/a    n/a        n/a
 ============================  =====  ==============  ========  ========  ======  ========  =====  =========  ===========
+
+From the clock tree on, clocks are propagated and the figures of a row are
+read in a session of their own at each corner (``make -C flow
+check-clock-amq_slice CHECKPOINT=...``), with the SDC read after the tree
+so that port budgets count from the real mean arrival. Setup and hold in the
+table are then the slow corner's. Overflow from global routing on is the
+number of gcells that the router's congestion report lists. The "before" row
+of the clock tree is the repair session's own report, which stopped at its
+buffer limit.
+
+Clock tree figures
+------------------
+
+Insertion is the late arrival of the rising edge at the sink, from the
+level's clock pin, and skew is the spread of those arrivals over every
+register and SRAM clock pin.
+
+================  =======  =========  =========  =========  ======  ========  ========  =========
+checkpoint        corner   insertion  insertion  insertion  skew    setup     hold      clock pin
+                           max (ps)   mean (ps)  min (ps)   (ps)    WNS (ps)  WNS (ps)  slew (ps)
+================  =======  =========  =========  =========  ======  ========  ========  =========
+slice, tree       slow     349.6      310.9      288.5      61.1    -14.0     -8.3      49.5
+slice, tree       fast     222.1      178.8      163.8      58.3    +129.3    +1.0      31.0
+slice, tree       typical  268.0      225.7      209.3      58.7    +81.9     -1.9      36.8
+================  =======  =========  =========  =========  ======  ========  ========  =========
+
+The misses after the tree come from legalization after hold repair, which
+moved the new delay cells (the repair session itself ended at +1.6 ps setup
+and +10.0 ps hold). Global routing repairs again. The global-route row is the
+stage's own report over both repair corners, before its repair, on the
+route that still had overflow; the stage then stopped (see the record).
 
 The RTL changed between the slice runs, so their cell areas differ by more
 than the flow's own changes. The top's utilization includes the four slices as
@@ -55,3 +89,5 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _slice test pins: slice_test_pins.rst
 .. _slice open supply: slice_open_supply.rst
 .. _top crossing bounds: top_crossing_bounds.rst
+.. _slice clock tree: slice_clock_tree.rst
+.. _slice route congestion: slice_route_congestion.rst

@@ -12,6 +12,405 @@ synth = "build/amq/1_synth.v"
 odb = "build/amq/6_final.odb"
 gds = "build/amq/6_final.gds"
 
+# Bumps 50 um apart on each rail, the rails offset by 25 um, one more bump a rail beside each
+# channel level with the SRAM columns; each 16 um pad feeds its M9 strap at five points
+# (flow/bumps.tcl)
+[power]
+sources.VDD = [
+  ["M9", 134.290, 112.000],
+  ["M9", 134.290, 116.000],
+  ["M9", 134.290, 12.000],
+  ["M9", 134.290, 120.000],
+  ["M9", 134.290, 124.000],
+  ["M9", 134.290, 128.000],
+  ["M9", 134.290, 16.000],
+  ["M9", 134.290, 162.000],
+  ["M9", 134.290, 166.000],
+  ["M9", 134.290, 170.000],
+  ["M9", 134.290, 174.000],
+  ["M9", 134.290, 178.000],
+  ["M9", 134.290, 20.000],
+  ["M9", 134.290, 212.000],
+  ["M9", 134.290, 216.000],
+  ["M9", 134.290, 220.000],
+  ["M9", 134.290, 224.000],
+  ["M9", 134.290, 228.000],
+  ["M9", 134.290, 24.000],
+  ["M9", 134.290, 262.000],
+  ["M9", 134.290, 266.000],
+  ["M9", 134.290, 270.000],
+  ["M9", 134.290, 274.000],
+  ["M9", 134.290, 276.929],
+  ["M9", 134.290, 28.000],
+  ["M9", 134.290, 62.000],
+  ["M9", 134.290, 66.000],
+  ["M9", 134.290, 70.000],
+  ["M9", 134.290, 74.000],
+  ["M9", 134.290, 78.000],
+  ["M9", 184.290, 112.000],
+  ["M9", 184.290, 116.000],
+  ["M9", 184.290, 12.000],
+  ["M9", 184.290, 120.000],
+  ["M9", 184.290, 124.000],
+  ["M9", 184.290, 128.000],
+  ["M9", 184.290, 16.000],
+  ["M9", 184.290, 162.000],
+  ["M9", 184.290, 166.000],
+  ["M9", 184.290, 170.000],
+  ["M9", 184.290, 174.000],
+  ["M9", 184.290, 178.000],
+  ["M9", 184.290, 20.000],
+  ["M9", 184.290, 207.100],
+  ["M9", 184.290, 211.100],
+  ["M9", 184.290, 212.000],
+  ["M9", 184.290, 215.100],
+  ["M9", 184.290, 216.000],
+  ["M9", 184.290, 219.100],
+  ["M9", 184.290, 220.000],
+  ["M9", 184.290, 223.100],
+  ["M9", 184.290, 224.000],
+  ["M9", 184.290, 228.000],
+  ["M9", 184.290, 24.000],
+  ["M9", 184.290, 262.000],
+  ["M9", 184.290, 266.000],
+  ["M9", 184.290, 270.000],
+  ["M9", 184.290, 274.000],
+  ["M9", 184.290, 276.929],
+  ["M9", 184.290, 28.000],
+  ["M9", 184.290, 62.000],
+  ["M9", 184.290, 66.000],
+  ["M9", 184.290, 70.000],
+  ["M9", 184.290, 74.000],
+  ["M9", 184.290, 78.000],
+  ["M9", 234.290, 112.000],
+  ["M9", 234.290, 116.000],
+  ["M9", 234.290, 12.000],
+  ["M9", 234.290, 120.000],
+  ["M9", 234.290, 124.000],
+  ["M9", 234.290, 128.000],
+  ["M9", 234.290, 16.000],
+  ["M9", 234.290, 162.000],
+  ["M9", 234.290, 166.000],
+  ["M9", 234.290, 170.000],
+  ["M9", 234.290, 174.000],
+  ["M9", 234.290, 178.000],
+  ["M9", 234.290, 20.000],
+  ["M9", 234.290, 212.000],
+  ["M9", 234.290, 216.000],
+  ["M9", 234.290, 220.000],
+  ["M9", 234.290, 224.000],
+  ["M9", 234.290, 228.000],
+  ["M9", 234.290, 24.000],
+  ["M9", 234.290, 262.000],
+  ["M9", 234.290, 266.000],
+  ["M9", 234.290, 270.000],
+  ["M9", 234.290, 274.000],
+  ["M9", 234.290, 276.929],
+  ["M9", 234.290, 28.000],
+  ["M9", 234.290, 62.000],
+  ["M9", 234.290, 66.000],
+  ["M9", 234.290, 70.000],
+  ["M9", 234.290, 74.000],
+  ["M9", 234.290, 78.000],
+  ["M9", 259.290, 207.100],
+  ["M9", 259.290, 211.100],
+  ["M9", 259.290, 215.100],
+  ["M9", 259.290, 219.100],
+  ["M9", 259.290, 223.100],
+  ["M9", 284.290, 112.000],
+  ["M9", 284.290, 116.000],
+  ["M9", 284.290, 12.000],
+  ["M9", 284.290, 120.000],
+  ["M9", 284.290, 124.000],
+  ["M9", 284.290, 128.000],
+  ["M9", 284.290, 16.000],
+  ["M9", 284.290, 162.000],
+  ["M9", 284.290, 166.000],
+  ["M9", 284.290, 170.000],
+  ["M9", 284.290, 174.000],
+  ["M9", 284.290, 178.000],
+  ["M9", 284.290, 20.000],
+  ["M9", 284.290, 212.000],
+  ["M9", 284.290, 216.000],
+  ["M9", 284.290, 220.000],
+  ["M9", 284.290, 224.000],
+  ["M9", 284.290, 228.000],
+  ["M9", 284.290, 24.000],
+  ["M9", 284.290, 262.000],
+  ["M9", 284.290, 266.000],
+  ["M9", 284.290, 270.000],
+  ["M9", 284.290, 274.000],
+  ["M9", 284.290, 276.929],
+  ["M9", 284.290, 28.000],
+  ["M9", 284.290, 62.000],
+  ["M9", 284.290, 66.000],
+  ["M9", 284.290, 70.000],
+  ["M9", 284.290, 74.000],
+  ["M9", 284.290, 78.000],
+  ["M9", 334.290, 112.000],
+  ["M9", 334.290, 116.000],
+  ["M9", 334.290, 12.000],
+  ["M9", 334.290, 120.000],
+  ["M9", 334.290, 124.000],
+  ["M9", 334.290, 128.000],
+  ["M9", 334.290, 16.000],
+  ["M9", 334.290, 162.000],
+  ["M9", 334.290, 166.000],
+  ["M9", 334.290, 170.000],
+  ["M9", 334.290, 174.000],
+  ["M9", 334.290, 178.000],
+  ["M9", 334.290, 20.000],
+  ["M9", 334.290, 212.000],
+  ["M9", 334.290, 216.000],
+  ["M9", 334.290, 220.000],
+  ["M9", 334.290, 224.000],
+  ["M9", 334.290, 228.000],
+  ["M9", 334.290, 24.000],
+  ["M9", 334.290, 262.000],
+  ["M9", 334.290, 266.000],
+  ["M9", 334.290, 270.000],
+  ["M9", 334.290, 274.000],
+  ["M9", 334.290, 276.929],
+  ["M9", 334.290, 28.000],
+  ["M9", 334.290, 62.000],
+  ["M9", 334.290, 66.000],
+  ["M9", 334.290, 70.000],
+  ["M9", 334.290, 74.000],
+  ["M9", 334.290, 78.000],
+  ["M9", 34.290, 112.000],
+  ["M9", 34.290, 116.000],
+  ["M9", 34.290, 12.000],
+  ["M9", 34.290, 120.000],
+  ["M9", 34.290, 124.000],
+  ["M9", 34.290, 128.000],
+  ["M9", 34.290, 16.000],
+  ["M9", 34.290, 162.000],
+  ["M9", 34.290, 166.000],
+  ["M9", 34.290, 170.000],
+  ["M9", 34.290, 174.000],
+  ["M9", 34.290, 178.000],
+  ["M9", 34.290, 20.000],
+  ["M9", 34.290, 212.000],
+  ["M9", 34.290, 216.000],
+  ["M9", 34.290, 220.000],
+  ["M9", 34.290, 224.000],
+  ["M9", 34.290, 228.000],
+  ["M9", 34.290, 24.000],
+  ["M9", 34.290, 262.000],
+  ["M9", 34.290, 266.000],
+  ["M9", 34.290, 270.000],
+  ["M9", 34.290, 274.000],
+  ["M9", 34.290, 276.929],
+  ["M9", 34.290, 28.000],
+  ["M9", 34.290, 62.000],
+  ["M9", 34.290, 66.000],
+  ["M9", 34.290, 70.000],
+  ["M9", 34.290, 74.000],
+  ["M9", 34.290, 78.000],
+  ["M9", 84.290, 112.000],
+  ["M9", 84.290, 116.000],
+  ["M9", 84.290, 12.000],
+  ["M9", 84.290, 120.000],
+  ["M9", 84.290, 124.000],
+  ["M9", 84.290, 128.000],
+  ["M9", 84.290, 16.000],
+  ["M9", 84.290, 162.000],
+  ["M9", 84.290, 166.000],
+  ["M9", 84.290, 170.000],
+  ["M9", 84.290, 174.000],
+  ["M9", 84.290, 178.000],
+  ["M9", 84.290, 20.000],
+  ["M9", 84.290, 207.100],
+  ["M9", 84.290, 211.100],
+  ["M9", 84.290, 212.000],
+  ["M9", 84.290, 215.100],
+  ["M9", 84.290, 216.000],
+  ["M9", 84.290, 219.100],
+  ["M9", 84.290, 220.000],
+  ["M9", 84.290, 223.100],
+  ["M9", 84.290, 224.000],
+  ["M9", 84.290, 228.000],
+  ["M9", 84.290, 24.000],
+  ["M9", 84.290, 262.000],
+  ["M9", 84.290, 266.000],
+  ["M9", 84.290, 270.000],
+  ["M9", 84.290, 274.000],
+  ["M9", 84.290, 276.929],
+  ["M9", 84.290, 28.000],
+  ["M9", 84.290, 62.000],
+  ["M9", 84.290, 66.000],
+  ["M9", 84.290, 70.000],
+  ["M9", 84.290, 74.000],
+  ["M9", 84.290, 78.000],
+]
+sources.VSS = [
+  ["M9", 106.890, 103.000],
+  ["M9", 106.890, 137.000],
+  ["M9", 106.890, 141.000],
+  ["M9", 106.890, 145.000],
+  ["M9", 106.890, 149.000],
+  ["M9", 106.890, 153.000],
+  ["M9", 106.890, 157.100],
+  ["M9", 106.890, 161.100],
+  ["M9", 106.890, 165.100],
+  ["M9", 106.890, 169.100],
+  ["M9", 106.890, 173.100],
+  ["M9", 106.890, 187.000],
+  ["M9", 106.890, 191.000],
+  ["M9", 106.890, 195.000],
+  ["M9", 106.890, 199.000],
+  ["M9", 106.890, 203.000],
+  ["M9", 106.890, 237.000],
+  ["M9", 106.890, 241.000],
+  ["M9", 106.890, 245.000],
+  ["M9", 106.890, 249.000],
+  ["M9", 106.890, 253.000],
+  ["M9", 106.890, 37.000],
+  ["M9", 106.890, 41.000],
+  ["M9", 106.890, 45.000],
+  ["M9", 106.890, 49.000],
+  ["M9", 106.890, 53.000],
+  ["M9", 106.890, 87.000],
+  ["M9", 106.890, 91.000],
+  ["M9", 106.890, 95.000],
+  ["M9", 106.890, 99.000],
+  ["M9", 156.890, 103.000],
+  ["M9", 156.890, 137.000],
+  ["M9", 156.890, 141.000],
+  ["M9", 156.890, 145.000],
+  ["M9", 156.890, 149.000],
+  ["M9", 156.890, 153.000],
+  ["M9", 156.890, 187.000],
+  ["M9", 156.890, 191.000],
+  ["M9", 156.890, 195.000],
+  ["M9", 156.890, 199.000],
+  ["M9", 156.890, 203.000],
+  ["M9", 156.890, 237.000],
+  ["M9", 156.890, 241.000],
+  ["M9", 156.890, 245.000],
+  ["M9", 156.890, 249.000],
+  ["M9", 156.890, 253.000],
+  ["M9", 156.890, 37.000],
+  ["M9", 156.890, 41.000],
+  ["M9", 156.890, 45.000],
+  ["M9", 156.890, 49.000],
+  ["M9", 156.890, 53.000],
+  ["M9", 156.890, 87.000],
+  ["M9", 156.890, 91.000],
+  ["M9", 156.890, 95.000],
+  ["M9", 156.890, 99.000],
+  ["M9", 181.890, 157.100],
+  ["M9", 181.890, 161.100],
+  ["M9", 181.890, 165.100],
+  ["M9", 181.890, 169.100],
+  ["M9", 181.890, 173.100],
+  ["M9", 206.890, 103.000],
+  ["M9", 206.890, 137.000],
+  ["M9", 206.890, 141.000],
+  ["M9", 206.890, 145.000],
+  ["M9", 206.890, 149.000],
+  ["M9", 206.890, 153.000],
+  ["M9", 206.890, 187.000],
+  ["M9", 206.890, 191.000],
+  ["M9", 206.890, 195.000],
+  ["M9", 206.890, 199.000],
+  ["M9", 206.890, 203.000],
+  ["M9", 206.890, 237.000],
+  ["M9", 206.890, 241.000],
+  ["M9", 206.890, 245.000],
+  ["M9", 206.890, 249.000],
+  ["M9", 206.890, 253.000],
+  ["M9", 206.890, 37.000],
+  ["M9", 206.890, 41.000],
+  ["M9", 206.890, 45.000],
+  ["M9", 206.890, 49.000],
+  ["M9", 206.890, 53.000],
+  ["M9", 206.890, 87.000],
+  ["M9", 206.890, 91.000],
+  ["M9", 206.890, 95.000],
+  ["M9", 206.890, 99.000],
+  ["M9", 256.890, 103.000],
+  ["M9", 256.890, 137.000],
+  ["M9", 256.890, 141.000],
+  ["M9", 256.890, 145.000],
+  ["M9", 256.890, 149.000],
+  ["M9", 256.890, 153.000],
+  ["M9", 256.890, 187.000],
+  ["M9", 256.890, 191.000],
+  ["M9", 256.890, 195.000],
+  ["M9", 256.890, 199.000],
+  ["M9", 256.890, 203.000],
+  ["M9", 256.890, 237.000],
+  ["M9", 256.890, 241.000],
+  ["M9", 256.890, 245.000],
+  ["M9", 256.890, 249.000],
+  ["M9", 256.890, 253.000],
+  ["M9", 256.890, 37.000],
+  ["M9", 256.890, 41.000],
+  ["M9", 256.890, 45.000],
+  ["M9", 256.890, 49.000],
+  ["M9", 256.890, 53.000],
+  ["M9", 256.890, 87.000],
+  ["M9", 256.890, 91.000],
+  ["M9", 256.890, 95.000],
+  ["M9", 256.890, 99.000],
+  ["M9", 281.890, 157.100],
+  ["M9", 281.890, 161.100],
+  ["M9", 281.890, 165.100],
+  ["M9", 281.890, 169.100],
+  ["M9", 281.890, 173.100],
+  ["M9", 306.890, 103.000],
+  ["M9", 306.890, 137.000],
+  ["M9", 306.890, 141.000],
+  ["M9", 306.890, 145.000],
+  ["M9", 306.890, 149.000],
+  ["M9", 306.890, 153.000],
+  ["M9", 306.890, 187.000],
+  ["M9", 306.890, 191.000],
+  ["M9", 306.890, 195.000],
+  ["M9", 306.890, 199.000],
+  ["M9", 306.890, 203.000],
+  ["M9", 306.890, 237.000],
+  ["M9", 306.890, 241.000],
+  ["M9", 306.890, 245.000],
+  ["M9", 306.890, 249.000],
+  ["M9", 306.890, 253.000],
+  ["M9", 306.890, 37.000],
+  ["M9", 306.890, 41.000],
+  ["M9", 306.890, 45.000],
+  ["M9", 306.890, 49.000],
+  ["M9", 306.890, 53.000],
+  ["M9", 306.890, 87.000],
+  ["M9", 306.890, 91.000],
+  ["M9", 306.890, 95.000],
+  ["M9", 306.890, 99.000],
+  ["M9", 56.890, 103.000],
+  ["M9", 56.890, 137.000],
+  ["M9", 56.890, 141.000],
+  ["M9", 56.890, 145.000],
+  ["M9", 56.890, 149.000],
+  ["M9", 56.890, 153.000],
+  ["M9", 56.890, 187.000],
+  ["M9", 56.890, 191.000],
+  ["M9", 56.890, 195.000],
+  ["M9", 56.890, 199.000],
+  ["M9", 56.890, 203.000],
+  ["M9", 56.890, 237.000],
+  ["M9", 56.890, 241.000],
+  ["M9", 56.890, 245.000],
+  ["M9", 56.890, 249.000],
+  ["M9", 56.890, 253.000],
+  ["M9", 56.890, 37.000],
+  ["M9", 56.890, 41.000],
+  ["M9", 56.890, 45.000],
+  ["M9", 56.890, 49.000],
+  ["M9", 56.890, 53.000],
+  ["M9", 56.890, 87.000],
+  ["M9", 56.890, 91.000],
+  ["M9", 56.890, 95.000],
+  ["M9", 56.890, 99.000],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/amq.sdc"]

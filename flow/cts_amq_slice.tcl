@@ -1,0 +1,165 @@
+# Slice clock tree, with the SRAM clock pins on the register tree, then timing repair
+source flow/settings.tcl
+load_checkpoint 3_place.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_placement_padding -global -left 1 -right 1
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
+# flops. Their clock pins come off the net for the build and go onto a leaf of the register tree.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set iterm [$inst findITerm clk]
+  lappend srams [list $inst [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# The builder balances the clock-gate branches against the register tree coarsely: register
+# clock pins spread over about 100 ps. Every leaf net whose pins arrive early is given buffers
+# in front of its driver until its mean arrival (slow corner) is near the aim.
+set_propagated_clock [all_clocks]
+proc leaf_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    dict lappend arrivals [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {net values} $arrivals { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+proc delay_leaf {net count} {
+  global block clock_delay_buffer
+  set driver [[$block findNet $net] getFirstOutput]
+  set inst [$driver getInst]
+  set input [lindex [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue; set iterm }] 0]
+  if {[string match ICG* [[$inst getMaster] getName]]} { set input [$inst findITerm CLK] }
+  set feed [$input getNet]
+  $input disconnect
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::balance_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clkbuf_balance_$index]
+    set out [odb::dbNet_create $block clknet_balance_$index]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $input connect $feed
+}
+set balance_count 0
+estimate_parasitics -placement
+foreach round {1 2} {
+  set means [leaf_arrivals]
+  set values [dict values $means]
+  puts [format "round %d: %d leaves, mean arrivals %.1f to %.1f ps" $round [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  dict for {net mean} $means {
+    set count [expr {int(($clock_insertion_aim - $mean) / $clock_delay_step + 0.5)}]
+    if {$count > 0} { delay_leaf $net $count }
+  }
+  estimate_parasitics -placement
+}
+puts "balance buffers: $balance_count"
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest
+# leaf buffer of the ungated tree, so that it is clocked with that leaf's flops. Hung on the leaf
+# itself, its 25 fF pin and long wire slowed the leaf's flops too.
+proc leaf_buffers {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+        set out [[$inst getFirstOutput] getNet]
+        if {$out eq "NULL"} continue
+        foreach load [$out getITerms] {
+          if {[$load isInputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+        lappend next $out
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $leaves]
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set ram_index 0
+foreach entry $srams {
+  lassign $entry inst root_name
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers [$block findNet $root_name]] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no leaf buffer of the $root_name tree for [$inst getName]" }
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_ram$ram_index]
+  set net [odb::dbNet_create $block clknet_ram$ram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set step [expr {round(($macro_halo + 1.0) * $dbu)}]
+  set x [expr {$pin_x < $centre_x ? $pin_x + $step : $pin_x - $step - [[$best getMaster] getWidth]}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s, fed like %s %.1f um away" [$inst getName] [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr ram_index
+}
+detailed_placement
+
+# With the tree built, the SDC's port budgets count from the registers' real mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold repair may use the kit's delay cells, which the dont-use list otherwise bars with the weak
+# sizes: a BUFx2 gives about 10 ps at the fast corner, and the SI pins and ingress inputs need up
+# to 60 ps each, which in BUFx2 filled the south edge of the slice.
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_delay_cells]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# new cells join the supply nets
+global_connect
+
+save_checkpoint 4_1_cts

@@ -1,0 +1,31 @@
+# Detailed route on the global routes, to zero violations
+source flow/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint 5_1_grt.odb
+
+# Detailed routing starts only from a global route without overflow.
+set summary [open $build/reports/grt_summary.txt]
+regexp {overflowed_gcells (\d+)} [read $summary] -> overflowed
+close $summary
+if {$overflowed} {
+  error "global route left $overflowed overflowed gcells"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# The router leaves no violation, or the stage fails here.
+set markers 0
+set drc [open $build/reports/route_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match violation* [string trim $line]]} { incr markers }
+}
+close $drc
+puts "router violations: $markers"
+if {$markers} { error "detailed route left $markers violations" }
+
+check_antennas -report_file $build/reports/route_antennas.rpt
+
+save_checkpoint 5_2_route

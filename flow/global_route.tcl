@@ -1,0 +1,77 @@
+# Global route, then repair on its parasitics with the routes kept up to date
+source flow/settings.tcl
+set ::clock_tree_built 1
+load_checkpoint 4_1_cts.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_placement_padding -global -left 1 -right 1
+
+# Test pin trees. Case analysis holds scan_en and test_mode in both modes, so buffer_ports and
+# repair_design left their loads (5,136 SE pins in the slice) on the port. Each gets a port
+# buffer, and repair builds the tree with the case lifted; the pins are then held at 0 again,
+# as the SDC's functional mode has them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [list $scan_en_port test_mode] {
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  unset_case_analysis [get_ports $port]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name input_$port \
+    -net_name ${port}_buffered -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+foreach port [list $scan_en_port test_mode] { set_case_analysis 0 [get_ports $port] }
+
+# The route is kept even with overflow, so that the congestion report can be read; the count of
+# overflowed gcells goes to the stage's summary and detailed routing refuses to start on any.
+pin_access
+file delete -force $build/reports/congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair, each step followed by legal placement and an incremental route
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_delay_cells]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# new cells join the supply nets
+global_connect
+
+# overflow left by the last incremental route
+set overflowed 0
+if {[file exists $build/reports/congestion_repair_timing.rpt]} {
+  set report [open $build/reports/congestion_repair_timing.rpt]
+  set overflowed [regexp -all {violation type} [read $report]]
+  close $report
+}
+set summary [open $build/reports/grt_summary.txt w]
+puts $summary "overflowed_gcells $overflowed"
+close $summary
+puts "global route: $overflowed overflowed gcells"
+
+write_guides $build/5_1_grt.guide
+save_checkpoint 5_1_grt
