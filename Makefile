@@ -33,8 +33,10 @@ x-check:
 model:
 	$(MAKE) -C model model
 
+# The top is placed against views of the placed slice until the slice routes.
+VIEW_CHECKPOINT ?= 3_place.odb
 place:
-	$(MAKE) -C flow slice-place top-place
+	$(MAKE) -C flow slice-place top-place VIEW_CHECKPOINT=$(VIEW_CHECKPOINT)
 
 clean:
 	rm -rf build/*

@@ -17,7 +17,7 @@ if {!$routed} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
   }
-  return
+  exit
 }
 
 define_process_corner -ext_model_index 0 X

@@ -17,8 +17,9 @@ broadcast registers in the south band.
 
 ## Targets and results
 
-Figures come from commit `ed00191` unless a row says otherwise. No level is
-signed off: the layout has not been routed yet.
+Figures come from commit `ed00191` (placement, bench, models) and `5fa32ba`
+(slice clock tree) as each row says. No level is signed off: the slice does not
+route yet, and no full `signoff` run has been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,10 +33,15 @@ signed off: the layout has not been routed yet.
 | slice utilization | 53% routed | 43.9% placed | runs.rst |
 | channels between slices | at most 12 um | 9.99 um | floorplan |
 | top aspect ratio | about 1.3:1 | 362.34 x 278.91 um, 1.30:1 | floorplan |
-| insertion delay, skew | 595 / 350 ps, 100 / 80 ps | not measured yet (no clock tree) | |
+| slice insertion delay, skew | 350 ps, 80 ps | slow corner 288.5 to 349.6 ps, skew 61.1 ps; fast 163.8 to 222.1 ps, skew 58.3 ps (`5fa32ba`) | runs/slice_clock_tree.rst |
+| slice after the clock tree | 925.9 ps | setup -14.0 ps, hold -8.3 ps at the slow corner (`5fa32ba`) | runs/slice_clock_tree.rst |
+| top insertion delay, skew | 595 ps, 100 ps | not measured (needs the routed slice's views) | |
+| slice routing | no overflow, no DRC | global route leaves 60 gcells of overflow at producer 7's pins (`5fa32ba`) | runs/slice_route_congestion.rst |
 | static IR drop | 3% (0.6% slice + 2.4% top) | not run yet | |
 | port budgets, constraints | locked limits | `signoff run --early` passes at both levels (SIGNOFF PARTIAL, no failed item) | CI |
-| bench, coverage, mutants | signoff bars | all 11 runs pass; coverage 100% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 | `signoff --only design,bench,coverage,mutants` |
+| bench, coverage, mutants | signoff bars | all 11 runs pass; coverage 100% lines, 98.5% branches; mutants 29 of 30 and 20 of 20 (`9a09c01`) | `signoff --only design,bench,coverage,mutants` |
+| scan chains | every flop but the reset synchronizer on a chain | slice 4 chains of 1259 to 1260 flops, top 3 core chains of 1401 to 1402 and a fabric chain of 187; every chain shifts exactly (`6fcccb9`) | `make scan-check` |
+| no unknown control output after reset | Icarus, four-state | passes, 612 core and 228 fabric cycles (`6fcccb9`) | `make x-check` |
 
 ## What is closed and what is open
 
@@ -44,8 +50,14 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the models
 testbench, the constraints of both levels and modes, and the flow of both
 levels through placement with scan flops stitched into chains.
 
-Open: clock trees, routing, GDS, hand-off views, the full sign-off runs, RTL
-freeze and the 888.9 ps ECO. `signoff/pending` lists the open sign-off items.
+Open: slice routing (global route overflows where producer 7's pins end
+1 um from the south-east corner; the pin stage must end the last slot short of
+the corner or spread the ingress flops), the slice's setup and hold after the
+tree, the top's clock tree and routing, GDS, hand-off views, the full sign-off
+runs, RTL freeze, coverage in CI and the 888.9 ps ECO. The flow's route, fill,
+GDS and view stages are written but have not produced a routed database.
+`signoff/pending` lists what is open against the locked limits; no full
+`signoff` run has been made yet.
 One mutant survives: it changes the reset value of a lane's stream slot
 register, which is written at every stream's first word before it is read, so
 no test at the pins can see it.
@@ -57,7 +69,8 @@ no test at the pins can see it.
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | bench and mutants at both levels, the latency harness, the slice flow through global placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
 | `make model` | the Murphi models and the transaction model (outside CI, about 5 minutes) |
-| `make place` | both levels from RTL to placement |
+| `make place` | both levels from RTL to placement, the top against views of the placed slice |
+| `make scan-check`, `make x-check` | scan shift through every chain of the placed netlists; unknowns after reset |
 
 The project needs these tools: `signoff` (the machine's sign-off command,
 which judges every level), Yosys with read_slang, OpenROAD, Verilator, Icarus
