@@ -17,8 +17,9 @@ broadcast registers in the south band.
 
 ## Targets and results
 
-Figures come from commit `ed00191` (placement, bench, models) and `5fa32ba`
-(slice clock tree) as each row says. No level is signed off: the slice does not
+Figures come from commit `ed00191` (placement, bench, models; the top's
+placement was rebuilt with the same figures at `b2a62b2`) and `5fa32ba` (slice
+clock tree) as each row says. No level is signed off: the slice does not
 route yet, and no full `signoff` run has been made.
 
 | target | specification | measured | run |
@@ -30,7 +31,7 @@ route yet, and no full `signoff` run has been made.
 | slice cells | about 20,000 | 20,263 after synthesis, 21,832 after repair | runs.rst, cell counts |
 | top cells | about 17,000 | 18,701 after synthesis, 20,060 after repair | runs.rst, cell counts |
 | SLVT share | at most 32% | slice 7.1%, top 3.7% (placed) | `build/*/reports/place_summary.txt` |
-| slice utilization | 53% routed | 43.9% placed | runs.rst |
+| slice utilization | 53% routed | 43.9% placed, 48.2% after the clock tree and hold repair (`5fa32ba`) | runs.rst |
 | channels between slices | at most 12 um | 9.99 um | floorplan |
 | top aspect ratio | about 1.3:1 | 362.34 x 278.91 um, 1.30:1 | floorplan |
 | slice insertion delay, skew | 350 ps, 80 ps | slow corner 288.5 to 349.6 ps, skew 61.1 ps; fast 163.8 to 222.1 ps, skew 58.3 ps (`5fa32ba`) | runs/slice_clock_tree.rst |
