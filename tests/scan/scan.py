@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check helpers: cell models, chain tracing, stimulus and comparison."""
+"""Scan shift check: cell models, chain tracing, stimulus and comparison."""
 
 import argparse
 import functools

@@ -46,8 +46,8 @@ route yet, and no full `signoff` run has been made.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the models
-(`make model`, `doc/models.rst`), the RTL of both levels, the self-checking
+Closed: the specification (Jinjali-AMQ interface and Jinjali-AMQ implementation
+plan, in `doc/`), the models (`make model`, described in Jinjali-AMQ models), the RTL of both levels, the self-checking
 testbench, the constraints of both levels and modes, and the flow of both
 levels through placement with scan flops stitched into chains.
 
