@@ -48,9 +48,13 @@ $(B)/$(1)/6_0_base.odb: $(B)/$(1)/sums/base.sum
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	cp $(ROOT)/build/$(1)/6_final.odb $$@
 
-$(eval $(call content_sum,$(B)/$(1)/sums/round1.sum,$(ROOT)/eco/round1.tcl $(ROOT)/flow/post_route.tcl $(ROOT)/flow/settings.tcl $(ROOT)/flow/$(1).tcl $(ROOT)/constraints/$(1).sdc $(2)))
-$(B)/$(1)/6_0_round1.odb: $(B)/$(1)/sums/round1.sum $(B)/$(1)/6_0_base.odb $(2)
-	$$(call OPENROAD,$(1),6_0_round1,eco/round1.tcl,THREADS=$(THREADS))
+# The round reads the base's extraction from its hand-off views rather than extracting in its own
+# session: extraction reorders every wire of the database and drops the detailed route's
+# min-area patches, so a round that routed nothing again saved the top with 16,836 M2 min-area
+# and 2,004 corner-spacing violations.
+$(eval $(call content_sum,$(B)/$(1)/sums/round1.sum,$(ROOT)/eco/round1.tcl $(ROOT)/flow/post_route.tcl $(ROOT)/flow/settings.tcl $(ROOT)/flow/$(1).tcl $(ROOT)/constraints/$(1).sdc $(ROOT)/build/$(1)/views/$(1)_slow.spef $(2)))
+$(B)/$(1)/6_0_round1.odb: $(B)/$(1)/sums/round1.sum $(B)/$(1)/6_0_base.odb $(ROOT)/build/$(1)/views/$(1)_slow.spef $(2)
+	$$(call OPENROAD,$(1),6_0_round1,eco/round1.tcl,THREADS=$(THREADS) SPEF=$(abspath $(ROOT)/build/$(1)/views/$(1)_slow.spef))
 
 $(B)/$(1)/6_1_fill.odb: $(B)/$(1)/6_0_round1.odb $(ROOT)/flow/fill.tcl
 	$$(call OPENROAD,$(1),6_1_fill,flow/fill.tcl,ROUTED=6_0_round1.odb)

@@ -52,12 +52,12 @@ $(ROOT)/$(KIT_LIBS)/asap7sc7p5t_SEQ_%.lib: $(KIT_NLDM)/asap7sc7p5t_SEQ_%.lib
 	cp $< $@
 KIT_FILES := $(addprefix $(ROOT)/$(KIT_LIBS)/,$(SS_LIBS))
 
-# Fill starts from the repair on extracted parasitics after detailed routing, which routes again
-# only the nets that it changed (make ROUTED_amq_slice=5_2_route.odb skips it). The top's repair
-# cleared 1,160 nets, and its detailed route stopped on a scan enable pin left without an access
-# point beside a new buffer (DRT-1231), so the top is filled from its detailed route.
+# Fill starts from the repair on extracted parasitics after detailed routing (make
+# ROUTED_amq_slice=5_2_route.odb skips it). The slice's repair routes again only the nets that it
+# changed; the top's routes every net again on the guides it had, since its detailed route around
+# the kept wires stopped on a pin left without an access point (DRT-1231).
 ROUTED_amq_slice ?= 5_3_post_route.odb
-ROUTED_amq ?= 5_2_route.odb
+ROUTED_amq ?= 5_3_post_route.odb
 
 # ---- stages of both levels
 # $(1) level

@@ -194,7 +194,10 @@ set removed 0
 foreach name [dict keys $masters] { if {[$block findInst $name] eq "NULL"} { incr removed } }
 puts "cells added, resized or moved: $changed; removed: $removed; nets to route again: [dict size $dirty]"
 if {[dict size $dirty] <= 20} { puts "nets to route again: [lsort [dict keys $dirty]]" }
-if {![dict size $dirty] && !$removed} {
+# Extraction in this session reordered every wire and dropped the detailed route's min-area
+# patches, which only a detailed route puts back; with the parasitics read from a file the wires
+# stand as they were routed.
+if {![dict size $dirty] && !$removed && [info exists ::env(SPEF)]} {
   puts "no net to route again: the detailed route stands"
   save_checkpoint $result
   exit
@@ -231,6 +234,17 @@ global_connect
 foreach net [dict values $dirty] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+# A level that sets post_route_reroute_all routes every net again, on the guides that its wires
+# followed: around the kept wires, the top's detailed route (1,160 nets cleared) stopped on a scan
+# enable pin left without an access point (DRT-1231), on a net that the repair had not touched.
+if {[info exists post_route_reroute_all] && $post_route_reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "every net routed again"
 }
 save_checkpoint ${result}_unrouted
 detailed_route -output_drc $build/reports/post_route_drc.rpt -droute_end_iter 64 -verbose 1
