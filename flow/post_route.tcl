@@ -6,7 +6,20 @@ set ::clock_tree_built 1
 set corners {slow fast typical}
 set start [expr {[info exists ::env(START)] ? $::env(START) : "5_2_route.odb"}]
 set result [expr {[info exists ::env(RESULT)] ? $::env(RESULT) : "5_3_post_route"}]
-load_checkpoint $start $corners
+# The constraints are read once the parasitics are: the port budgets count from the register whose
+# clock arrives nearest the mean (at_mean_arrival), and chosen before the wires were read, the
+# top's reference register had its early arrival 22.8 ps later than sign-off's at FF, so that the
+# repair here saw hold at the top's inputs met (+4.7 ps) where sign-off read -18.1 ps.
+read_kit $corners
+read_db $build/$start
+source $platform/setRC.tcl
+if {[info exists power_layer_rc]} {
+  foreach {layer resistance} $power_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1.47030E-01
+  }
+}
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
 
 # Fill goes before repair, decaps too: left under the kept wires, they are read as obstructions.
 remove_fillers
@@ -49,6 +62,7 @@ if {[info exists ::env(SPEF)]} {
   write_spef $spef
 }
 foreach corner $corners { read_spef -corner $corner $spef }
+read_sdc constraints/$level.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_tns
