@@ -53,9 +53,8 @@ $(ROOT)/$(KIT_LIBS)/asap7sc7p5t_SEQ_%.lib: $(KIT_NLDM)/asap7sc7p5t_SEQ_%.lib
 KIT_FILES := $(addprefix $(ROOT)/$(KIT_LIBS)/,$(SS_LIBS))
 
 # Fill starts from the repair on extracted parasitics after detailed routing (make
-# ROUTED_amq_slice=5_2_route.odb skips it). The slice's repair routes again only the nets that it
-# changed; the top's routes every net again on the guides it had, since its detailed route around
-# the kept wires stopped on a pin left without an access point (DRT-1231).
+# ROUTED_amq_slice=5_2_route.odb skips it), which routes every net again on the guides that its
+# wires followed.
 ROUTED_amq_slice ?= 5_3_post_route.odb
 ROUTED_amq ?= 5_3_post_route.odb
 

@@ -162,9 +162,5 @@ set repair_corners {slow fast typical}
 # driver. The top has many long nets just under the 320 ps limit that need none.
 set signal_slew_reroute 315
 
-# After that repair every net is routed again, on the guides that its wires followed: routed
-# around the kept wires, the top's detailed route stopped on a pin without access point (DRT-1231).
-set post_route_reroute_all 1
-
 # global route: capacity held back on M2 to M7
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

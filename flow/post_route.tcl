@@ -1,6 +1,7 @@
-# Repair on extracted parasitics after detailed routing, as an ECO on the routed database: only
-# the nets whose pins changed or moved lose their wires and are routed again. START and RESULT
-# name other databases for a timing ECO round.
+# Repair on extracted parasitics after detailed routing. The level is then routed again in full on
+# the guides that the detailed route followed (new guides for the nets that the repair changed); a
+# timing ECO round routes again only the nets whose pins changed or moved. START and RESULT name
+# other databases for an ECO round.
 source flow/settings.tcl
 set ::clock_tree_built 1
 set corners {slow fast typical}
@@ -249,10 +250,13 @@ foreach net [dict values $dirty] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# A level that sets post_route_reroute_all routes every net again, on the guides that its wires
-# followed: around the kept wires, the top's detailed route (1,160 nets cleared) stopped on a scan
-# enable pin left without an access point (DRT-1231), on a net that the repair had not touched.
-if {[info exists post_route_reroute_all] && $post_route_reroute_all} {
+# Every net is routed again, on the guides that its wires followed; an ECO round routes only the
+# nets it changed. Around the kept wires, the top's detailed route (1,160 nets cleared) stopped on
+# a scan enable pin left without an access point (DRT-1231), on a net that the repair had not
+# touched, and the slice's (40 nets cleared, after a global route ahead of the repair) diverged
+# in its first pass (546,658 violations); with every net routed again the top converged, 8,448
+# violations to 0 in 36 minutes.
+if {![info exists eco_round]} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
