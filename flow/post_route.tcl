@@ -94,8 +94,11 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
 set connections [dict create]
+set wired [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
 }
 
 # On a database read back, threshold-voltage swaps reached the global router's database callback
@@ -203,6 +206,11 @@ foreach net [$block getNets] {
   if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
     dict set dirty $name $net
   }
+}
+# Nets whose wires the repair cleared: on the top, the threshold-voltage swaps of an ECO round,
+# which keep every pin, left the nets of the swapped cells without wires (38 open in sign-off).
+foreach net [$block getNets] {
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} { dict set dirty [$net getName] $net }
 }
 if {![info exists eco_round]} { set dirty [dict merge $dirty $slow_clock_nets] }
 set removed 0
