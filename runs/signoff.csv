@@ -6,14 +6,17 @@ amq,core_area_um2,88306.7
 amq,die_area_um2,90584.1
 amq,excepted_endpoints,2972
 amq,exceptions,14
-amq,hold_slack_ns,-0.020118
+amq,hold_slack_ns,0.00107
 amq,max_delays_ns,10.9259
 amq,period_ns,0.9259
 amq,power_mw,160.687
-amq,setup_slack_ns,0.02823
+amq,setup_slack_ns,0.00444
 amq,synth_cells,18701
 amq,timed_endpoints,23673
 amq,wire_length_um,346548
+amq_eco,hold_slack_ns,0.000845
+amq_eco,period_ns,0.8889
+amq_eco,setup_slack_ns,0.017144
 amq_slice,bench_cycles,7146
 amq_slice,bench_msgs_per_cycle,3.87
 amq_slice,cell_area_um2,3903.26

@@ -95,3 +95,22 @@ round's second fault, 17 nets left without wires where the speed swap had
 turned hold delay cells into buffers of another footprint and the script had
 put them back, is fixed in the ECO script: hold delay cells are kept out of
 its swaps.
+
+Flat timing
+-----------
+
+``make flat`` on the two sign-off runs' netlists and parasitics (the slice of
+the stage-by-stage build, the top above), clock ``clk``, 24,383 sinks:
+
+=====================  =====================  ======================
+figure                 top from its route     top from this stage
+=====================  =====================  ======================
+skew, SS / FF / TT     103.7 / 63.4 / 70.1    96.6 / 60.9 / 65.3 ps
+insertion, SS          582.5 ps               582.0 ps
+hold, SS / FF / TT     -42.7 / -19.0 / -20.1  +13.5 / +1.1 / +6.5 ps
+setup, SS              -1.1 ps (slice)        -1.1 ps (slice)
+=====================  =====================  ======================
+
+Skew across the hierarchy now passes (limit 100 ps) with the clock tree
+unchanged: the clock nets were routed again with the rest. The row
+``top_clock_skew`` was removed; flat setup still fails inside the slice.

@@ -149,8 +149,9 @@ def ir_split(paths, report):
         except (OSError, ValueError) as problem:
             report.error(f"no readable sign-off report for {level} ({path}): {problem}")
             continue
-        if run.get("name") != level:
-            report.error(f"{path} is the report of {run.get('name')}, not {level}")
+        # a level's base or timing-ECO configuration
+        if run.get("name") not in (level, f"{level}_eco"):
+            report.error(f"{path} is the report of {run.get('name')}, not {level} or {level}_eco")
             continue
         ir_check = run.get("checks", {}).get("ir")
         if ir_check is None:
