@@ -222,12 +222,13 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - run record
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
-     - 582.5 ps at SS, 379.7 ps at FF, 446.3 ps at TT
-     - "Top clock tree"
+     - 582.0 ps at SS, 382.0 ps at FF, 447.2 ps at TT (base); 582.9 ps at SS
+       (ECO)
+     - "Top repair after routing"
    * - ``clk`` skew across the hierarchy
      - 100 ps
-     - 103.7 ps at SS, missed, 63.4 ps at FF, 70.1 ps at TT
-     - "Top clock tree"
+     - 96.6 ps at SS, 60.9 ps at FF, 65.3 ps at TT (base); 97.4 ps at SS (ECO)
+     - "Top repair after routing"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
      - 225.2 ps at SS as estimated by the tree stage; not measured separately
@@ -239,28 +240,29 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - "Slice repair after routing"
    * - clock pin slew at TT
      - 60 ps
-     - slice 79.6 ps on 19 of 5,039 pins (segment stamp flops), top 68.9 ps on
+     - slice 79.7 ps on 16 of 5,039 pins (segment stamp flops), top 74.5 ps on
        13 pins of the ingress band, both missed
-     - "Slice repair after routing", "Top clock tree"
+     - "Slice repair after routing", "Top repair after routing"
    * - skew over the top's port registers at SS (sign-off)
      - 46.3 ps
-     - 47.7 ps on 1 of 894 port registers, missed
-     - "Top clock tree"
+     - passes on the top repaired after routing (47.7 ps on 1 register before)
+     - "Top repair after routing"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
      - 234.1 and 31.6 ps at SS, 145.5 and 16.2 ps at FF, 176.6 and 21.4 ps at
        TT
      - ``runs/excerpts/flat_and_targets.txt``
 
-Flat skew at SS, the port register skew and the clock pin slew are missed
-and stay open (see Open items). The top's flops are aimed band by band from
+The clock pin slew at TT is missed at both levels and stays open (see Open
+items); flat skew and the port register skew pass since the top's repair
+after routing routed its clock nets again. The top's flops are aimed band by band from
 the routed arrivals of the previous tree (run record "Top clock tree").
 
 Because the port budgets count from the mean arrival at the block's
 registers, that mean is the number to balance the tiles, the NIC and the
 fabric against. In the top's sign-off run the port registers' ``clk``
-arrivals at SS reach 544.3 ps about a mean of 496.7 ps (run record "Top clock
-tree"). Each Liberty view also carries its level's clock tree latency from
+arrivals at SS reach 543.9 ps about a mean of 500.5 ps (run record "Top
+repair after routing"). Each Liberty view also carries its level's clock tree latency from
 the ``clk`` pin at its corner (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top's own tree is balanced against the
 slice's figures in the same way.
@@ -425,9 +427,12 @@ Open items
 Neither level is signed off. The open items of both builds, each with its
 figure, its attempts and what limits it, are the rows of
 ``signoff/pending``, and the README's table "Targets and results" gives the
-measured figures. For the integrator the ones that matter are hold at the
-top's ``prod_valid`` and ``scan_in`` inputs (up to 24.3 ps at the slow
-corner, which an earlier input arrival at the chip level would widen), the
-clock skew across the hierarchy (103.7 ps at the slow corner against 100),
-and that the 1.125 GHz ECO is delivered for the slice only: the ECO top's
-database failed its routing checks and is not in the release.
+measured figures and the build that made each. For the integrator the ones
+that matter are: setup inside the slice at 925.9 ps (-4.2 ps at the slow
+corner on the synchronous reset into the segment stamps' clock counter, in
+the clean build; the 888.9 ps ECO slice misses by more); slew over 320 ps on
+three pins of one slice net; and the clock pin slew at TT in both levels
+(79.7 ps in the slice, 74.5 ps at the top, against 60). Hold at the top's
+inputs and the clock skew across the hierarchy pass since the top's repair
+after routing, and the ECO top passes setup and hold at 888.9 ps on the
+stage-by-stage build.

@@ -52,19 +52,57 @@ base's three slew pins. The frozen check counts 219 cells resized, none added,
 removed or moved, and 620 nets rerouted (the detailed route's first pass
 touched them).
 
+In the clean build of commit ``2044d75`` (``make signoff`` from a clean
+clone, record "Clean build") the slice's round read the base's extraction
+from its views and kept its 297 hold delay cells out of the swap: setup at
+888.9 ps was -41.1 ps at SS before the round by its estimate; it swapped 199
+cells (0.83% of 23,876, ``make eco-count``) for -17.6 ps estimated, and
+routed again the 591 nets that the swaps had cleared (2,448 violations in
+the first pass, then 103, 55, 2 and 0). Sign-off (``signoff run
+signoff/amq_slice_eco.toml`` in the clean clone): SIGNOFF OPEN, 26 checks
+pass (frozen, equiv, routing, lvs, drc among them); open: setup -5.1 ps at
+SS on one SRAM write-data input (``m_sel[19]_reg`` to
+``u_append.u_ram3.u_ram/wd_in[9]``), slew 370.5 ps on one pin of a net that
+the route took again, and the base's clock pin slew (80.1 ps at TT).
+
 Top
 ---
 
-The top at 888.9 ps, on its base filled from the detailed route, read -4.5 ps
-at SS. Its round swapped four cells; two were hold delay cells turned into
-``BUFx4`` buffers, and with them four nets cleared, the detailed route
-diverged (315,560 violations at 20% of its first pass, with every clock net a
-signal net). The stage now reverts every swap that changes a footprint and
-clears no net for a Vt swap, so the round kept two Vt swaps and routed
-nothing. Its database, filled and streamed, failed sign-off's routing, lvs
-and parasitics checks: 10 nets open, all beside the four cells that the round
-had touched, and corner spacing markers on M2 to M4 across the die, which the
-base top does not have. The round's session ran a global route before repair
-(Vt swaps crash in the global router's callback without one) and reverted two
-swaps by ``swapMaster``; which of these broke the wires was not found. No ECO
-top is delivered, and the top's flat timing at 888.9 ps was not run.
+The first round on the top (on its base filled from the detailed route) left
+a database that failed sign-off's routing, lvs and parasitics checks. Two
+causes were found by comparing the round's database with the base net by net
+(record "Top repair after routing", section "Extraction in the same
+session"): the extraction in the round's session had reordered every wire and
+dropped the detailed route's min-area patches (16,836 M2 min-area markers),
+and the speed swap had cleared the wires of the nets of the cells it touched,
+which the round did not route again (17 nets open after two hold delay cells
+were swapped to ``BUFx4`` and back). Fixed: the round reads the base's
+extraction from its hand-off views (``SPEF``), keeps hold delay cells out of
+the swap, and routes again every net whose wires the repair cleared.
+
+Round 1 on the top repaired after routing (stage-by-stage build of commit
+``2044d75``'s scripts; the ECO slice of the stage-by-stage build gives the
+slices' views):
+
+=================================  ==========================================
+figure                             value
+=================================  ==========================================
+setup at 888.9 ps, SS, before      -17.3 ps (the round's estimate, 9 endpoints)
+cells swapped                      12 threshold-voltage swaps, none reverted
+nets routed again                  38 (cleared by the swaps)
+detailed route                     395, then 1, 1, 0 violations; 44 min 13 s
+changed instances                  12 of about 25,950 (0.046%, ``make eco-count``)
+=================================  ==========================================
+
+Sign-off of the ECO top (``signoff run signoff/amq_eco.toml``): 28 checks
+pass, among them slack (setup and hold at every corner and mode at 888.9
+ps, setup +17.1 ps at SS), frozen, equiv, routing, lvs, drc, parasitics, ir
+and electrical; failed then: clocks (the base's clock pin slew at TT, 74.5
+ps on 13 pins, frozen for the ECO; now a pending row) and record (the
+configuration had no recorded figures; recorded since); open: levels (the ECO
+slice is not signed off). Flat timing at 888.9 ps (``make flat-eco``) passes
+in both modes at every corner: setup +23.6 ps at SS, hold +11.8, +0.8 and
++3.2 ps (SS, FF, TT), skew 97.4 ps and insertion 582.9 ps at SS.
+``make targets-eco`` passes (SLVT 10.81% slice, 2.79% top, 9.10% in all; IR
+VDD 1.69%, VSS 1.75% with both levels added) once its judge took the ECO
+configurations' reports as their level's.

@@ -51,6 +51,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `ECO round 1`_ Vt             slice  ECO, routed     -21.3     n/a       n/a     0         0       n/a        n/a
 `top clock tree`_ 3           top    routed, filled  +43.7     0         -24.3   0         0       not read   not read
 `ECO round 1`_ top            top    ECO             -4.5      n/a       n/a     0         n/a     n/a        n/a
+`top post-route`_ stage       top    routed, filled  +4.4      0         +1.1    0         0       3,736.3    not read
+`clean build`_                slice  routed, filled  -4.2      -15.5     +6.2    0         0       3,904.6    53.21%
+`ECO round 1`_ clean          slice  ECO, filled     -5.1      -5.1      +6.4    0         0       3,904.6    53.21%
+`ECO round 1`_ top, stage     top    ECO, filled     +17.1     0         +0.8    0         0       not read   not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -147,3 +151,5 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _post-route repair: slice_post_route.rst
 .. _top clock tree: top_clock_tree.rst
 .. _ECO round 1: eco_round1.rst
+.. _top post-route: top_post_route.rst
+.. _clean build: clean_build.rst
