@@ -3,18 +3,22 @@ Release 1.0
 
 Release 1.0 goes out from the best routed databases of this commit's builds,
 and it is not signed off. ``signoff run CONFIG --release`` (the release bars,
-with nothing allowed open) was run on:
+with nothing allowed open) was run on each configuration, on the build named
+(record "Clean build" for the clean clone of commit ``2044d75``; "stage" is
+the stage-by-stage build of the same commit's scripts, see the README's
+Status):
 
-=====================  ==========================================  ===================================
-configuration          verdict                                     failed
-=====================  ==========================================  ===================================
-``amq_slice``          SIGNOFF FAIL, 26 checks pass                slack, clocks, electrical
-``amq_slice_eco``      SIGNOFF FAIL, 27 checks pass                slack, clocks, electrical
-``amq``                see the README (run after this record)      
-``amq_eco``            not run: the ECO top's database is not      
-                       usable (record "Timing ECO, round 1")
-=====================  ==========================================  ===================================
+=====================  =======  ==========================================  ===================================
+configuration          build    verdict                                     failed
+=====================  =======  ==========================================  ===================================
+``amq_slice``          clean    SIGNOFF FAIL, 25 checks pass                slack, clocks, electrical
+``amq_slice_eco``      clean    «REL_SLICE_ECO»
+``amq``                stage    «REL_AMQ»
+``amq_eco``            stage    «REL_AMQ_ECO»
+=====================  =======  ==========================================  ===================================
 
 Every failed check is a row of ``signoff/pending`` in the runs without
-``--release``, where the slice configurations end SIGNOFF OPEN. The figures
-are in the README's table "Targets and results".
+``--release``, where the configurations end SIGNOFF OPEN. The figures are in
+the README's table "Targets and results". The release runs of the clean
+clone do not judge the lock (the clone lies outside the project's folder);
+the runs in the project's checkout do.

@@ -11,8 +11,8 @@ built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
 
 ![amq routed](runs/amq_routed_small.png) ![amq_slice routed](runs/amq_slice_routed_small.png)
 
-The routed top (record "Top clock tree" in [runs/](runs/runs.rst)): four
-slices in a row, staging register files in the north band, ingress and
+The routed top (record "Top repair after routing" in [runs/](runs/runs.rst)):
+four slices in a row, staging register files in the north band, ingress and
 broadcast registers and the clock trunk in the south band, the AHB-Lite pins
 on the west edge beside the north band. Beside it, the routed slice of the
 53% outline (record "Slice outline at 53%"): four SRAMs in two columns in the
@@ -20,79 +20,92 @@ north half, ingress pins on the south edge.
 
 ## Status
 
-Release 1.0 is not signed off, and no level gives SIGNOFF PASS. What stands
-at this commit, from the builds named below:
+Release 1.0 is not signed off, and no level gives SIGNOFF PASS. Two kinds of
+build stand behind the figures, and each figure below names its own:
 
-| configuration | verdict | open |
-|---|---|---|
-| `amq_slice` (base, 925.9 ps) | SIGNOFF OPEN, 26 checks pass | slack, clocks, electrical |
-| `amq_slice_eco` (888.9 ps) | SIGNOFF OPEN, 26 checks pass (frozen, equiv, routing and lvs among them) | slack, clocks, electrical |
-| `amq` (base) | SIGNOFF FAIL in its run, on two pending rows (macros, ir) that the run showed to pass and that are now removed; 24 checks pass | slack, clocks, electrical, levels |
-| `amq_eco` | SIGNOFF FAIL, 22 checks pass: its round's database has 10 open nets and routing markers, so no ECO top is delivered | failed: routing, drc, lvs, parasitics, slack, clocks, electrical, record; open: levels |
+* **clean build**: `make signoff` from a clean clone of commit `2044d75`
+  with an empty `build/` and an empty HOME, started at 13:24 on 8 threads.
+  It built the slice to GDS and views, the slice's ECO round, and the base
+  top to GDS and views; the slice's two sign-off runs were run in that clone
+  by hand while the top was building. «CLEAN_TOP» The run was stopped there,
+  since its ECO top and its remaining sign-off steps would not have ended
+  within the working session (record "Clean build").
+* **stage build**: the top's stages from its repair after routing on, and
+  its ECO round, run stage by stage in one checkout with the scripts of
+  commit `2044d75`, on the slice of the earlier stage-by-stage build (whose
+  repair after routing came from commit `7f3ff77`'s stage).
 
-The release runs (`signoff run ... --release`) of the two slice
-configurations are in runs/release.rst; the base top's had not finished when
-this commit was made, and the ECO top's was not run, since its database is
-not usable. Every open item is in
-`signoff/pending` with its figure, its attempts and what limits it.
+| configuration | build | verdict | open |
+|---|---|---|---|
+| `amq_slice` (base, 925.9 ps) | clean | SIGNOFF OPEN, 25 checks pass | slack, clocks, electrical |
+| `amq_slice_eco` (888.9 ps) | clean | SIGNOFF OPEN, 26 checks pass (frozen, equiv, routing, lvs, drc among them) | slack, clocks, electrical |
+| `amq` (base) | stage | run FAIL, 25 checks pass, on two pending rows (slack, electrical) that it showed to pass, since removed, and an old record, since recorded: OPEN with the rows as they are now | clocks, levels |
+| `amq_eco` | stage | SIGNOFF OPEN, 28 checks pass (slack, frozen, equiv, routing, lvs, drc, ir, electrical among them) | clocks, levels |
+
+Release runs (`signoff run ... --release`, nothing may be open) are in
+runs/release.rst. Every open item is in `signoff/pending` with its figure,
+its attempts and what limits it.
 
 ## Targets and results
 
-Figures come from builds of this commit's scripts, made stage by stage in
-one checkout (the slice's repair after routing with the version of commit
-`7f3ff77`, see record "Slice repair after routing"); `make signoff` has not
-yet been run end to end from a clean clone. Base is the 1.08 GHz build
-(925.9 ps), ECO its 1.125 GHz timing ECO (888.9 ps, record "Timing ECO,
-round 1").
+Base is the 1.08 GHz build (925.9 ps), ECO its 1.125 GHz timing ECO (888.9
+ps, record "Timing ECO, round 1"). "clean" and "stage" name the build (see
+Status).
 
 | target | specification | base, 925.9 ps | ECO, 888.9 ps | run |
 |---|---|---|---|---|
-| slice setup and hold | slack at least 0 at every corner, both modes | setup -1.1 ps at SS on 1 endpoint (SRAM write data), hold +6.6 ps (missed) | setup -14.0 ps at SS on 4 endpoints (`rst_n` to a stamp counter), hold +6.7 ps (missed) | sign-off of each level |
-| top setup and hold | the same | setup +43.7 ps; hold -24.3 ps at SS (3 endpoints), -14.6 ps at TT (11), -18.1 ps at FF (17), all at the top's inputs into the ingress registers (missed); hold into the slices passes | no usable database: the round left 10 nets open (see below); before it, setup at 888.9 ps was -4.5 ps at SS (the round's own extraction) | sign-off of each level |
-| flat timing across both levels | the same, every corner and mode | setup -1.1 ps at SS (inside the slice); hold -42.7 ps at SS, -19.0 ps at FF, -20.1 ps at TT at the top's inputs (missed) | not run: no usable ECO top | `make flat`, `make flat-eco` |
-| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | `signoff --only bench`; `make model` |
+| slice setup and hold | slack at least 0 at every corner, both modes | clean: setup -4.2 ps at SS on 4 endpoints (`rst_n` to the stamp clock counter `u_age.now[4]`), missed; hold +6.2 ps (FF) | clean: setup -5.1 ps at SS on 1 endpoint (SRAM write data), missed; hold passes | sign-off slack |
+| top setup and hold | the same | stage: setup +4.4 ps at SS; hold +18.0, +14.4 and +1.1 ps at SS, TT and FF (pass) | stage: setup +17.1 ps at SS, hold +0.8 ps (pass) | sign-off slack |
+| flat timing across both levels | the same, every corner and mode | stage: setup -1.1 ps at SS inside the stage build's slice (missed); hold +13.5, +1.1 and +6.5 ps at SS, FF and TT (pass) | stage: setup +23.6 ps at SS, hold +11.8, +0.8 and +3.2 ps (pass) | `make flat`, `make flat-eco` |
+| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | sign-off bench; `make model` |
 | ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | runs/latency_under_load.rst |
-| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist; the ECO swapped the threshold voltage of 219 slice cells and 2 top cells | sign-off size, eco-count |
-| ECO changes per round | at most 4% of a level's instances | n/a | slice 219 of 23,880 (0.92%); top 2 of about 25,400 (0.01%), but its database is not usable | `make eco-count` |
+| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | sign-off size |
+| ECO changes per round | at most 4% of a level's instances | n/a | clean slice: 199 of 23,876 (0.83%); stage top: 12 of 25,954 (0.046%) | `make eco-count` |
 | die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,585 um2 | frozen | floorplan |
-| slice utilization | 53% routed | 53.21% | 53.21% | sign-off placement |
-| SLVT share | at most 32% per level and in all | slice 9.90%, top 2.80%, 8.41% in all | slice 10.81%; top not usable | `make targets`, `make targets-eco` |
+| slice utilization | 53% routed | 53.21% | 53.21% | `make targets` |
+| SLVT share | at most 32% per level and in all | stage: slice 9.90%, top 2.74%, 8.37% in all | stage: slice 10.81%, top 2.79%, 9.10% in all | `make targets`, `make targets-eco` |
 | channels between slices | at most 12 um | 10.01 um | frozen | `make targets` |
-| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 275.7 ps, skew 67.6 ps at SS; clock pin slew 79.6 ps at TT on 19 stamp flops (missed) | frozen; the same | sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 582.5 ps at SS; skew 103.7 ps at SS (missed by 3.7), 63.4 ps FF, 70.1 ps TT; port register skew 47.7 ps against 46.3 (missed); top clock pin slew 68.9 ps at TT on 13 pins (missed) | frozen tree; not timed (no usable ECO top) | `make flat` |
-| slew | 320 ps | slice 3 pins over (474.7 ps at SS, missed); top 221 pins over at SS (398.0 ps, missed) | slice 3 pins (443.6 ps); top not usable | sign-off electrical |
-| static IR drop | 3% per rail (0.6% slice, 2.4% top) | slice 0.24%; top 1.45% on each rail; both levels added VDD 1.63%, VSS 1.69% | slice 0.25%; top not usable | sign-off ir, `make targets` |
-| routing and decks | no overflow, no DRC or LVS error | slice: routing, drc, lvs pass; top: routing, drc, lvs and macros pass | slice: routing, drc, lvs, frozen and equiv pass; top: routing, lvs and parasitics fail (10 nets open beside the round's cells, corner spacing markers on M2 to M4) | sign-off |
-| bench, coverage, mutants | sign-off bars | all runs pass; slice lines and branches 100%, top 100% and 98.5%; mutants 90% (slice) and 96.7% (top) | the same | sign-off |
-| scan | every flop but the synchronizer's first stage on a chain | every chain shifts a pattern exactly on the final databases of both levels: slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187; scan pin proofs pass | n/a (the ECO changes no flop) | `make scan-check` |
+| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | clean: port register skew 41.5 ps at SS (pass); clock pin slew 79.7 ps at TT on 16 stamp flops (missed) | clean: frozen; 80.1 ps at TT on 16 pins (missed) | sign-off clocks |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | stage: insertion 582.0 ps, skew 96.6 ps at SS (pass), 60.9 ps FF, 65.3 ps TT; port register skew 43.4 ps (pass); top clock pin slew 74.5 ps at TT on 13 pins (missed) | stage: insertion 582.9 ps, skew 97.4 ps (pass); clock pin slew as the base | `make flat`, sign-off clocks |
+| slew | 320 ps | clean slice: 3 pins of one net over (480.1 ps at SS, missed); stage top: none over (pass) | clean slice: 1 pin (370.5 ps, missed); stage top: pass | sign-off electrical |
+| static IR drop | 3% per rail (0.6% slice, 2.4% top) | clean slice 0.18% VDD, 0.24% VSS; stage top 1.45% each rail; levels added VDD 1.63%, VSS 1.69% (stage) | stage: VDD 1.69%, VSS 1.75% with both levels added | sign-off ir, `make targets` |
+| routing and decks | no overflow, no DRC or LVS error | clean slice and stage top: routing, drc, lvs pass | clean slice and stage top: routing, drc, lvs, frozen and equiv pass | sign-off |
+| bench, coverage, mutants | sign-off bars | all runs pass; mutants 90% (slice) and 96.7% (top) | the same | sign-off |
+| scan | every flop but the synchronizer's first stage on a chain | stage: every chain shifts its full length exactly on the final databases (the top repaired after routing, on the stage build's slice; slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds; not run on the clean build's slice | n/a (the ECO changes no flop) | `make scan-check` |
 
 ## What is closed and what is open
 
 Closed: the specification, the models, the RTL of both levels (frozen at
 `d6c815f`), the testbench with coverage in CI, the constraints of both levels
 and modes, the flow of both levels to GDS and views, the outline goals of
-both levels (slice 13,266 um2 at 53.21%, top 90,585 um2), the top's supply
-drop (1.45% on each rail against 2.4%, record "Top IR drop"), the slice's
-repair on extracted parasitics routing only the nets it changed (record
-"Slice repair after routing"), the ECO flow with its round script, sign-off
-configurations and change count (record "Timing ECO, round 1"), the
-integration notes (doc/integration.rst), and the project's own checks (scan
-shift and the scan pin proof, the four-state reset check, the latency harness
-and its wait accounting, the clock tree check, flat timing, the target
-checks, the ECO change count), each seen to fail on a bad input.
+both levels, the top's supply drop (record "Top IR drop"), the repair on
+extracted parasitics after routing at both levels, which now reads the
+constraints after the parasitics and routes every net again (record "Top
+repair after routing"): with it the top's hold at its inputs, its slew, its
+port register skew and the skew across the hierarchy pass. The ECO flow
+reads the base's extraction from its views and keeps hold delay cells out of
+its swaps, and the ECO top passes setup and hold at 888.9 ps (record "Timing
+ECO, round 1"). Also closed: the integration notes (doc/integration.rst) and
+the project's own checks (scan shift and the scan pin proof, the four-state
+reset check, the latency harness and its wait accounting, the clock tree
+check, flat timing, the target checks, the ECO change count), each seen to
+fail on a bad input.
 
 Open, each with its figure and attempts in `signoff/pending`:
 
-* slice: setup -1.1 ps at SS on one SRAM write-data input; slew on three
-  pins of one detoured net; clock pin slew 79.6 ps at TT on the segment
-  stamps' gated leaves (three attempts each);
-* top: hold at its inputs (-24.3 ps SS, -18.1 ps FF, into the ingress
-  registers); slew on 221 pins, since the top's repair after routing stopped
-  in its detailed route (DRT-1231, a pin without access point); port
-  register skew 47.7 ps against 46.3; clock pin slew 68.9 ps at TT in the
-  ingress band; the levels check, which needs a signed-off slice;
-* across the hierarchy: skew 103.7 ps at SS against 100 (insertion now passes at 582.5 ps), hold at the top's inputs (-42.7 ps) and setup inside the slice (-1.1 ps) in flat timing;
-* ECO: the slice's ECO leaves setup at -14.0 ps at SS (threshold-voltage swaps only: a round that also sized cells stopped in its detailed route), and the top's ECO round left its database unusable (see the record "Timing ECO, round 1"), so the 1.125 GHz top is not delivered;
+* slice: setup -4.2 ps at SS on the synchronous reset into the stamp clock
+  counter (clean build; -1.1 ps was the best figure, from a stage that does
+  not rebuild from a clean clone); slew on three pins of one detoured net;
+  clock pin slew 79.7 ps at TT on the segment stamps' gated leaves (three
+  attempts each);
+* top: clock pin slew 74.5 ps at TT in the ingress band; the levels check,
+  which needs a signed-off slice;
+* across the hierarchy: flat setup inside the stage build's slice (-1.1 ps);
+* ECO: the ECO slice misses setup by 5.1 ps and slew on one pin, and carries
+  the base's clock pin slew; the ECO top is built on the ECO slice of the
+  earlier stage-by-stage build, not on the clean one;
+* `make signoff` has not run to its end from a clean clone: the clean build
+  stopped after the base of both levels (see Status);
 * latency under load (the 8-cycle bound holds only under the condition in the
   interface specification).
 
@@ -107,12 +120,13 @@ clock gate enable and the age check's restamp.
 
 Known weaknesses: the global-route stage reads overflow from the report of its
 last incremental route, which the router did not write although it ended
-congested (record "Slice outline at 53%"); the slice's base was built with the
-post-route stage of commit `7f3ff77`, and the stage changed after that for
-the ECO and the top (every clock net routed as a signal net, fill and decaps
-removed first, a global route before repair), so `make` at this commit may
-give a slightly different slice (not checked); the register block sits by its
-pins in the north-west corner, not inside the 12 um west strip.
+congested (record "Slice outline at 53%"); the stage build's top and ECO top
+stand on a slice built with an earlier repair stage, so their figures would
+move slightly on the clean slice (not checked); the tree, global-route and
+view stages still read the constraints before their parasitics, so their
+port budgets count from a reference register chosen without wires (the
+repair after routing, which sign-off follows, does not); the register block
+sits by its pins in the north-west corner, not inside the 12 um west strip.
 
 ## Using it
 
