@@ -30,7 +30,24 @@ top global route and its repair          15:10:03  5.5 min
 ECO slice round, fill, views             15:13:03  by hand, beside the top: 21 min
 =======================================  ========  ==================================
 
-«TOP_STAGES»
+=======================================  ========  ==================================
+stage                                    ended     took
+=======================================  ========  ==================================
+top detailed route                       16:00     49 min (8,308 violations in its first
+                                                   pass, then 728 and down to 0)
+top repair after routing                 killed    16:23, in the second pass of its
+                                                   full detailed route
+=======================================  ========  ==================================
+
+The top's repair on extracted parasitics read setup +56.9 ps and hold
+-25.1 ps before repair, resized 50 cells for 229 slew violations, mended hold
+to +4.0 ps, buffered 518 nets still over 315 ps at their driver and routed
+every net again (8,681 violations in the first pass). The kernel's
+out-of-memory killer then ended the router (20.8 GB resident), when CI and
+three sign-off runs of this session had started beside it on the 48 GB
+machine; ``make signoff`` stopped with an error after 2 h 59 min. The
+clean build therefore has no routed top, no ECO top and no sign-off of
+either; the session's top figures come from the stage build.
 
 The slice came out as the stage-by-stage build had it before its repair
 after routing: setup -29.85 ps and hold -2.02 ps at the start of the repair,

@@ -12,9 +12,9 @@ Status):
 configuration          build    verdict                                     failed
 =====================  =======  ==========================================  ===================================
 ``amq_slice``          clean    SIGNOFF FAIL, 25 checks pass                slack, clocks, electrical
-``amq_slice_eco``      clean    «REL_SLICE_ECO»
+``amq_slice_eco``      clean    SIGNOFF FAIL, 26 checks pass                slack, clocks, electrical
 ``amq``                stage    «REL_AMQ»
-``amq_eco``            stage    «REL_AMQ_ECO»
+``amq_eco``            stage    SIGNOFF FAIL, 29 checks pass                clocks, levels
 =====================  =======  ==========================================  ===================================
 
 Every failed check is a row of ``signoff/pending`` in the runs without

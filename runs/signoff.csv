@@ -1,7 +1,7 @@
 name,figure,value
 amq,bench_cycles,7146
 amq,bench_msgs_per_cycle,3.87
-amq,cell_area_um2,3672.63
+amq,cell_area_um2,3736.27
 amq,core_area_um2,88306.7
 amq,die_area_um2,90584.1
 amq,excepted_endpoints,2972
@@ -9,11 +9,11 @@ amq,exceptions,14
 amq,hold_slack_ns,0.00107
 amq,max_delays_ns,10.9259
 amq,period_ns,0.9259
-amq,power_mw,160.687
+amq,power_mw,160.2
 amq,setup_slack_ns,0.00444
 amq,synth_cells,18701
 amq,timed_endpoints,23673
-amq,wire_length_um,346548
+amq,wire_length_um,343590
 amq_eco,bench_cycles,7146
 amq_eco,bench_msgs_per_cycle,3.87
 amq_eco,cell_area_um2,3736.27

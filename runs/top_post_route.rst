@@ -20,8 +20,8 @@ wires. Read at FF on the top's routed database, one corner in the session:
 figure                                      SDC read before the parasitics   sign-off (SDC after the parasitics)
 ==========================================  ===============================  =====================================
 mean clock arrival, FF                      312.55 ps                        312.55 ps
-reference register                          ``g_ingress[7].broadcast_valid``  ``g_ingress[4].u_ingress``
-                                            ``[1]_reg``                      ``.skid1_msg[28]_reg``
+reference register                          ``g_ingress[7]``                 ``g_ingress[4].u_ingress``
+                                            ``.broadcast_valid[1]_reg``      ``.skid1_msg[28]_reg``
 its early arrival (input time, min)         312.8 ps                         290.0 ps
 ``prod_valid[7]`` to ``outstanding[2]``     +4.7 ps                          -18.1 ps
 ==========================================  ===============================  =====================================
@@ -60,9 +60,11 @@ changed.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/amq.toml`` on the top filled from this stage (stage by
-stage build of commit ``b248c7b``'s scripts on the slice of the stage-by-stage
-build; the clean build is a separate run):
+``signoff run signoff/amq.toml`` on the top filled from this stage (stage-by-stage
+build: its repair stage ran with the scripts of commit ``19873f3`` and the
+top's setting of commit ``a063cb4`` to route every net again, which commit
+``2044d75`` makes the stage's default with the same effect on the base; on
+the slice of the stage-by-stage build):
 
 =================================  ============================  ============================
 figure                             filled from detailed route    filled from this stage

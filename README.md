@@ -25,21 +25,26 @@ build stand behind the figures, and each figure below names its own:
 
 * **clean build**: `make signoff` from a clean clone of commit `2044d75`
   with an empty `build/` and an empty HOME, started at 13:24 on 8 threads.
-  It built the slice to GDS and views, the slice's ECO round, and the base
-  top to GDS and views; the slice's two sign-off runs were run in that clone
-  by hand while the top was building. «CLEAN_TOP» The run was stopped there,
-  since its ECO top and its remaining sign-off steps would not have ended
-  within the working session (record "Clean build").
+  It built the slice to GDS and views; the slice's ECO round, sign-off
+  runs and release runs were run in that clone by hand while the top was
+  building. The top went through its detailed route (converged, 49 min) and
+  into its repair after routing, whose full detailed route the kernel killed
+  for want of memory at 16:23, in its second pass, while CI and three
+  sign-off runs shared the machine; `make signoff` therefore ended with an
+  error after 2 h 59 min, and the clean build has no top, ECO top, or
+  sign-off of either (record "Clean build").
 * **stage build**: the top's stages from its repair after routing on, and
   its ECO round, run stage by stage in one checkout with the scripts of
-  commit `2044d75`, on the slice of the earlier stage-by-stage build (whose
-  repair after routing came from commit `7f3ff77`'s stage).
+  commit `2044d75` (the top's repair ran with an earlier copy that has the
+  same effect on the base, record "Top repair after routing"), on the slice
+  of the earlier stage-by-stage build, whose repair after routing came from
+  commit `7f3ff77`'s stage.
 
 | configuration | build | verdict | open |
 |---|---|---|---|
 | `amq_slice` (base, 925.9 ps) | clean | SIGNOFF OPEN, 25 checks pass | slack, clocks, electrical |
 | `amq_slice_eco` (888.9 ps) | clean | SIGNOFF OPEN, 26 checks pass (frozen, equiv, routing, lvs, drc among them) | slack, clocks, electrical |
-| `amq` (base) | stage | run FAIL, 25 checks pass, on two pending rows (slack, electrical) that it showed to pass, since removed, and an old record, since recorded: OPEN with the rows as they are now | clocks, levels |
+| `amq` (base) | stage | SIGNOFF OPEN, 27 checks pass (slack, electrical, routing, lvs, drc, ir, macros among them; run with `--record`) | clocks, levels |
 | `amq_eco` | stage | SIGNOFF OPEN, 28 checks pass (slack, frozen, equiv, routing, lvs, drc, ir, electrical among them) | clocks, levels |
 
 Release runs (`signoff run ... --release`, nothing may be open) are in
@@ -104,8 +109,9 @@ Open, each with its figure and attempts in `signoff/pending`:
 * ECO: the ECO slice misses setup by 5.1 ps and slew on one pin, and carries
   the base's clock pin slew; the ECO top is built on the ECO slice of the
   earlier stage-by-stage build, not on the clean one;
-* `make signoff` has not run to its end from a clean clone: the clean build
-  stopped after the base of both levels (see Status);
+* `make signoff` has not run to its end from a clean clone: the clean build's
+  top was killed for want of memory in its repair after routing (see
+  Status), so the top's figures come from the stage build;
 * latency under load (the 8-cycle bound holds only under the condition in the
   interface specification).
 
