@@ -13,7 +13,7 @@ configuration          build    verdict                                     fail
 =====================  =======  ==========================================  ===================================
 ``amq_slice``          clean    SIGNOFF FAIL, 25 checks pass                slack, clocks, electrical
 ``amq_slice_eco``      clean    SIGNOFF FAIL, 26 checks pass                slack, clocks, electrical
-``amq``                stage    «REL_AMQ»
+``amq``                stage    SIGNOFF FAIL, 28 checks pass                clocks, levels
 ``amq_eco``            stage    SIGNOFF FAIL, 29 checks pass                clocks, levels
 =====================  =======  ==========================================  ===================================
 
