@@ -52,14 +52,72 @@ flat:
 	tests/flat/run
 
 # Both levels from the checkout to GDS and views, then the timing ECO on their routed databases,
-# sign-off of the four configurations and the own checks. Every step runs even when one before it
-# fails, and make fails at the end if any did.
+# sign-off of the four configurations and the own checks. Steps whose inputs are ready run side by
+# side, at most SIGNOFF_JOBS at once, each OpenROAD step at THREADS threads: the ECO slice and the
+# slice's sign-off beside the top's build, the top's sign-off beside the top's ECO. Run one after
+# the other, the steps took longer than a working session. A build step that fails stops the steps
+# that read its databases; a check that fails stops nothing. Each step's start, end and exit status
+# go to build/status, and make fails at the end if any step failed or did not run.
 THREADS ?= 8
-SIGNOFF_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco eco-count scan-check x-check latency clock-check flat flat-eco targets targets-eco headroom
+SIGNOFF_JOBS ?= 2
+STATUS := build/status
+BUILD_STEPS := slice top eco-slice eco-top
+CHECK_STEPS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco eco-count scan-check x-check latency clock-check flat flat-eco targets targets-eco headroom
 signoff:
-	$(MAKE) -C flow route views THREADS=$(THREADS)
-	$(MAKE) -C eco all THREADS=$(THREADS)
-	$(MAKE) -k $(SIGNOFF_STEPS)
+	rm -rf $(STATUS)
+	mkdir -p $(STATUS)
+	-$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix step-,$(BUILD_STEPS) $(CHECK_STEPS))
+	@failed=0; for step in $(BUILD_STEPS) $(CHECK_STEPS); do \
+	  if [ ! -f $(STATUS)/$$step ]; then echo "signoff step $$step: did not run"; failed=1; \
+	  elif [ "$$(cat $(STATUS)/$$step)" != 0 ]; then echo "signoff step $$step: failed, status $$(cat $(STATUS)/$$step)"; failed=1; \
+	  else echo "signoff step $$step: passed"; fi; done; exit $$failed
+
+# $(1) the step's command; a build step ($(2) = build) passes its failure on to make
+define signoff_step
+	@mkdir -p $(STATUS); echo "signoff step $(@:step-%=%) started $$(date -u +%FT%TZ)" | tee $(STATUS)/$(@:step-%=%).log
+	$(1); status=$$?; echo $$status > $(STATUS)/$(@:step-%=%); \
+	  echo "signoff step $(@:step-%=%) ended $$(date -u +%FT%TZ), status $$status" | tee -a $(STATUS)/$(@:step-%=%).log; \
+	  $(if $(2),exit $$status,true)
+endef
+
+.PHONY: $(addprefix step-,$(BUILD_STEPS) $(CHECK_STEPS))
+step-slice:
+	$(call signoff_step,$(MAKE) -C flow slice-route slice-views THREADS=$(THREADS),build)
+step-top: step-slice
+	$(call signoff_step,$(MAKE) -C flow route views THREADS=$(THREADS),build)
+step-eco-slice: step-slice
+	$(call signoff_step,$(MAKE) -C eco slice THREADS=$(THREADS),build)
+step-eco-top: step-top step-eco-slice
+	$(call signoff_step,$(MAKE) -C eco top THREADS=$(THREADS),build)
+step-signoff-slice: step-slice
+	$(call signoff_step,$(MAKE) signoff-slice)
+step-signoff-top: step-top step-signoff-slice
+	$(call signoff_step,$(MAKE) signoff-top)
+step-signoff-slice-eco: step-eco-slice
+	$(call signoff_step,$(MAKE) signoff-slice-eco)
+step-signoff-top-eco: step-eco-top step-signoff-slice-eco
+	$(call signoff_step,$(MAKE) signoff-top-eco)
+step-eco-count: step-signoff-slice-eco step-signoff-top-eco
+	$(call signoff_step,$(MAKE) eco-count)
+step-scan-check: step-top
+	$(call signoff_step,$(MAKE) scan-check)
+step-x-check:
+	$(call signoff_step,$(MAKE) x-check)
+step-latency:
+	$(call signoff_step,$(MAKE) latency)
+step-clock-check: step-top
+	$(call signoff_step,$(MAKE) clock-check)
+step-flat: step-signoff-slice step-signoff-top
+	$(call signoff_step,$(MAKE) flat)
+# flat and flat-eco share the self-test's folder
+step-flat-eco: step-signoff-slice-eco step-signoff-top-eco step-flat
+	$(call signoff_step,$(MAKE) flat-eco)
+step-targets: step-signoff-slice step-signoff-top
+	$(call signoff_step,$(MAKE) targets)
+step-targets-eco: step-signoff-slice-eco step-signoff-top-eco
+	$(call signoff_step,$(MAKE) targets-eco)
+step-headroom: step-top
+	$(call signoff_step,$(MAKE) headroom)
 
 # the 888.9 ps ECO of both levels, from their routed base databases
 eco:
