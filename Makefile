@@ -150,8 +150,9 @@ targets-eco:
 	  SLICE_REPORT=build/signoff/amq_slice_eco/report.json TOP_REPORT=build/signoff/amq_eco/report.json \
 	  TARGETS_OUT=build/targets_eco tests/targets/run
 
+# both levels' clock trees; the top's check runs when the slice's fails
 clock-check:
-	$(MAKE) -C flow check-clock-amq_slice check-clock-amq
+	$(MAKE) -k -C flow check-clock-amq_slice check-clock-amq
 
 # setup of both routed levels at the ECO's period (a report, not a check)
 headroom:
