@@ -222,13 +222,13 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - run record
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
-     - 582.0 ps at SS, 382.0 ps at FF, 447.2 ps at TT (base); 582.9 ps at SS
+     - 563.3 ps at SS, 381.0 ps at FF, 446.4 ps at TT (base); 564.3 ps at SS
        (ECO)
-     - "Top repair after routing"
+     - "Clean build"
    * - ``clk`` skew across the hierarchy
      - 100 ps
-     - 96.6 ps at SS, 60.9 ps at FF, 65.3 ps at TT (base); 97.4 ps at SS (ECO)
-     - "Top repair after routing"
+     - 74.1 ps at SS, 62.9 ps at FF, 61.0 ps at TT (base); 74.0 ps at SS (ECO)
+     - "Clean build"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
      - 225.2 ps at SS as estimated by the tree stage; not measured separately
@@ -236,26 +236,27 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - "Top clock tree"
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
-     - 275.7 ps latest at SS, skew 67.6 ps (sign-off)
-     - "Slice repair after routing"
+     - 339.0 ps latest at SS, skew 69.1 ps (``make clock-check``)
+     - "Clean build"
    * - clock pin slew at TT
      - 60 ps
-     - slice 79.7 ps on 16 of 5,039 pins (segment stamp flops), top 74.5 ps on
-       13 pins of the ingress band, both missed
-     - "Slice repair after routing", "Top repair after routing"
+     - slice 79.7 ps on 16 of 5,039 pins (segment stamp flops), missed; top
+       at most 50.2 ps, passes
+     - "Slice stamp clocks", "Clean build"
    * - skew over the top's port registers at SS (sign-off)
      - 46.3 ps
-     - passes on the top repaired after routing (47.7 ps on 1 register before)
-     - "Top repair after routing"
+     - 29.0 ps at the top, 41.5 ps in the slice, both pass
+     - "Clean build"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
-     - 234.1 and 31.6 ps at SS, 145.5 and 16.2 ps at FF, 176.6 and 21.4 ps at
-       TT
+     - 235.0 and 18.1 ps at SS, 146.7 and 11.0 ps at FF, 177.5 and 13.1 ps at
+       TT (clean build)
      - ``runs/excerpts/flat_and_targets.txt``
 
-The clock pin slew at TT is missed at both levels and stays open (see Open
-items); flat skew and the port register skew pass since the top's repair
-after routing routed its clock nets again. The top's flops are aimed band by band from
+The figures are those of the clean build (``make signoff`` from a clean
+clone, commit ``e336a63``). The clock pin slew at TT is missed in the slice
+and stays open (see Open items); at the top it passes, and flat skew and the
+port register skew pass. The top's flops are aimed band by band from
 the routed arrivals of the previous tree (run record "Top clock tree").
 
 Because the port budgets count from the mean arrival at the block's
@@ -424,15 +425,17 @@ present where the SDC is read.
 Open items
 ----------
 
-Neither level is signed off. The open items of both builds, each with its
-figure, its attempts and what limits it, are the rows of
-``signoff/pending``, and the README's table "Targets and results" gives the
-measured figures and the build that made each. For the integrator the ones
-that matter are: setup inside the slice at 925.9 ps (-4.2 ps at the slow
-corner on the synchronous reset into the segment stamps' clock counter, in
-the clean build; the 888.9 ps ECO slice misses by more); slew over 320 ps on
-three pins of one slice net; and the clock pin slew at TT in both levels
-(79.7 ps in the slice, 74.5 ps at the top, against 60). Hold at the top's
-inputs and the clock skew across the hierarchy pass since the top's repair
-after routing, and the ECO top passes setup and hold at 888.9 ps on the
-stage-by-stage build.
+Neither level is signed off. The open items, each with its figure, its
+attempts and what limits it, are the rows of ``signoff/pending``, and the
+README's table "Targets and results" gives the measured figures of the clean
+build. For the integrator the ones that matter are: setup inside the slice
+at 925.9 ps (-4.2 ps at the slow corner on the synchronous reset into the
+segment stamps' clock counter, and -4.1 ps in flat timing on the write data
+of one SRAM in each slice; the 888.9 ps ECO slice misses by 5.1 ps); slew
+over 320 ps on three pins of one slice net; and the clock pin slew at TT in
+the slice (79.7 ps against 60, on the segment stamps' flops). All four come
+from one crowded patch of the slice's channel (run record "Slice stamp
+clocks"). The top meets setup, hold, slew and its clock targets in both
+revisions; the ECO top's database still carries the base slice's abstract,
+and one scan-out path of the top shares a net with functional logic (its
+chain shifts correctly).

@@ -55,6 +55,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build`_                slice  routed, filled  -4.2      -15.5     +6.2    0         0       3,904.6    53.21%
 `ECO round 1`_ clean          slice  ECO, filled     -5.1      -5.1      +6.4    0         0       3,904.6    53.21%
 `ECO round 1`_ top, stage     top    ECO, filled     +17.1     0         +0.8    0         0       not read   not read
+`clean build`_ top            top    routed, filled  +29.3     0         +2.2    0         0       3,711.5    not read
+`clean build`_ top ECO        top    ECO, filled     +27.5     0         +0.1    0         0       3,711.5    not read
+`slice stamp clocks`_ 1       slice  global route    -62.0     n/a       -38.5   stopped   n/a     not read   not read
+`slice stamp clocks`_ 2       slice  global route    +39.9     0         +10.1   0         n/a     not read   not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -153,3 +157,4 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _ECO round 1: eco_round1.rst
 .. _top post-route: top_post_route.rst
 .. _clean build: clean_build.rst
+.. _slice stamp clocks: slice_stamp_clocks.rst

@@ -1,48 +1,48 @@
 name,figure,value
 amq,bench_cycles,7146
 amq,bench_msgs_per_cycle,3.87
-amq,cell_area_um2,3736.27
+amq,cell_area_um2,3711.48
 amq,core_area_um2,88306.7
 amq,die_area_um2,90584.1
 amq,excepted_endpoints,2972
 amq,exceptions,14
-amq,hold_slack_ns,0.00107
+amq,hold_slack_ns,0.002238
 amq,max_delays_ns,10.9259
 amq,period_ns,0.9259
-amq,power_mw,160.2
-amq,setup_slack_ns,0.00444
+amq,power_mw,159.91
+amq,setup_slack_ns,0.029316
 amq,synth_cells,18701
 amq,timed_endpoints,23673
-amq,wire_length_um,343590
+amq,wire_length_um,339247
 amq_eco,bench_cycles,7146
 amq_eco,bench_msgs_per_cycle,3.87
-amq_eco,cell_area_um2,3736.27
+amq_eco,cell_area_um2,3711.48
 amq_eco,core_area_um2,88306.7
 amq_eco,die_area_um2,90584.1
 amq_eco,excepted_endpoints,2972
 amq_eco,exceptions,14
-amq_eco,hold_slack_ns,0.000845
+amq_eco,hold_slack_ns,5.1e-05
 amq_eco,max_delays_ns,10.8889
 amq_eco,period_ns,0.8889
-amq_eco,power_mw,165.282
-amq_eco,setup_slack_ns,0.017144
+amq_eco,power_mw,164.906
+amq_eco,setup_slack_ns,0.027462
 amq_eco,synth_cells,18701
 amq_eco,timed_endpoints,23673
-amq_eco,wire_length_um,343604
+amq_eco,wire_length_um,339235
 amq_slice,bench_cycles,7146
 amq_slice,bench_msgs_per_cycle,3.87
-amq_slice,cell_area_um2,3903.26
+amq_slice,cell_area_um2,3904.58
 amq_slice,core_area_um2,12718.1
 amq_slice,die_area_um2,13265.8
 amq_slice,excepted_endpoints,0
 amq_slice,exceptions,4
 amq_slice,hold_slack_ns,0.006206
 amq_slice,period_ns,0.9259
-amq_slice,power_mw,28.1847
+amq_slice,power_mw,28.1837
 amq_slice,setup_slack_ns,-0.00415
 amq_slice,synth_cells,20259
 amq_slice,timed_endpoints,21106
-amq_slice,wire_length_um,270234
+amq_slice,wire_length_um,270222
 amq_slice_eco,bench_cycles,7146
 amq_slice_eco,bench_msgs_per_cycle,3.87
 amq_slice_eco,cell_area_um2,3904.58
@@ -52,8 +52,8 @@ amq_slice_eco,excepted_endpoints,0
 amq_slice_eco,exceptions,4
 amq_slice_eco,hold_slack_ns,0.006388
 amq_slice_eco,period_ns,0.8889
-amq_slice_eco,power_mw,29.042
+amq_slice_eco,power_mw,29.0202
 amq_slice_eco,setup_slack_ns,-0.005059
 amq_slice_eco,synth_cells,20259
 amq_slice_eco,timed_endpoints,21106
-amq_slice_eco,wire_length_um,270225
+amq_slice_eco,wire_length_um,269835
