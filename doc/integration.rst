@@ -435,7 +435,9 @@ of one SRAM in each slice; the 888.9 ps ECO slice misses by 5.1 ps); slew
 over 320 ps on three pins of one slice net; and the clock pin slew at TT in
 the slice (79.7 ps against 60, on the segment stamps' flops). All four come
 from one crowded patch of the slice's channel (run record "Slice stamp
-clocks"). The top meets setup, hold, slew and its clock targets in both
+clocks"); the flow has since changed the stamps' clock gating, which in a
+trial of the slice alone met setup, hold and slew and left the clock pin
+slew at 78.3 ps, and no clean build of both levels has run with it. The top meets setup, hold, slew and its clock targets in both
 revisions; the ECO top's database still carries the base slice's abstract,
 and one scan-out path of the top shares a net with functional logic (its
 chain shifts correctly).

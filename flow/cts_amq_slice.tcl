@@ -20,6 +20,61 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# The segment stamps' clock gates drive their 17 flops themselves. The tree builder put three
+# BUFx12f under each of the 64 gates (192 buffers and 192 clock nets), all in the channel patch
+# where the stamps sit; with the channel's cells at 80 to 90% there, the global router sent the
+# nets that cross the patch, the stamps' own leaves among them, round loops of up to 60 um. Each
+# stamp's subtree is taken out, its flops go onto the gate's output, and the gate becomes an
+# ICGx8DC in LVT, as the flops: a stamp's flops lie with the same bits of the other stamps, so
+# the gate drives about 30 fF, where an ICGx5 gave up to 68 ps of clock pin slew at the typical
+# corner on estimated wires, and this one 46 ps. The balancing below then delays the gate's clock
+# input to the register tree's arrival.
+set stamp_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set stamp_buffers 0
+set stamp_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {u_age.g_stamp*.u_gate.u_icg} [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set cells {}
+  set frontier [list $gated]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} {
+          lappend sinks $iterm
+        } elseif {[regexp {^(clkbuf|clkload)} [$load getName]]} {
+          lappend cells $load
+          set out [$load getFirstOutput]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        } else {
+          error "stamp subtree of [$inst getName]: unexpected load [$load getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $sinks] != 17} { error "stamp subtree of [$inst getName]: [llength $sinks] flops, not 17" }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  foreach cell $cells {
+    set out [$cell getFirstOutput]
+    set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    incr stamp_buffers
+  }
+  $gated setNonDefaultRule NULL
+  $inst swapMaster $stamp_gate_master
+  incr stamp_gates
+}
+puts "stamp clock gates driving their flops: $stamp_gates, tree cells taken out: $stamp_buffers"
+
 # The builder balances the clock-gate branches against the register tree coarsely: register
 # clock pins spread over about 100 ps. Every leaf net whose pins arrive early is given buffers
 # in front of its driver until its mean arrival (slow corner) is near the aim.

@@ -59,6 +59,8 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build`_ top ECO        top    ECO, filled     +27.5     0         +0.1    0         0       3,711.5    not read
 `slice stamp clocks`_ 1       slice  global route    -62.0     n/a       -38.5   stopped   n/a     not read   not read
 `slice stamp clocks`_ 2       slice  global route    +39.9     0         +10.1   0         n/a     not read   not read
+`slice stamp clocks`_ 3       slice  global route    +26.1     0         +10.4   0         n/a     not read   not read
+`slice stamp clocks`_ 3       slice  routed, filled  +35.7     0         +7.0    0         0       3,864.7    not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are

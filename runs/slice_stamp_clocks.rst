@@ -5,10 +5,11 @@ The slice's last misses (clock pin slew at TT on the segment stamps' flops,
 slew on the loads of ``net3476`` and setup at ``u_append.u_ram1`` in flat
 timing) were read again on the clean build's databases (commit ``2044d75``'s
 flow, the same slice as the clean build of commit ``e336a63``, record "Clean
-build"). Figures below come from those databases and from two trial builds
+build"). Figures below come from those databases and from three trial builds
 of the slice from its placement (``3_place.odb`` of the clean build), with
-the flow of commit ``e336a63`` and the change named, 8 threads. Judged at
-global route, as the flow's rule asks; neither trial was taken further.
+the flow of commit ``e336a63`` and the change named, 8 threads. Each was judged at
+global route first; trials 1 and 2 went no further, trial 3 was routed and
+signed off.
 
 Cause
 -----
@@ -75,11 +76,55 @@ wire). On the same database, with each gate swapped in turn, the stamp
 flops' worst clock pin slew at TT on estimated wires was 59.3 ps with
 ``ICGx5`` in LVT, 46.9 ps with ``ICGx8DC`` in RVT and 46.2 ps with
 ``ICGx8DC`` in LVT (median 33.9 ps), against 21.3 ps for the clean build's
-tree on the same estimate (79.7 ps once routed). A third trial, trial 2 with
-``ICGx8DC`` in LVT, was started from the clock tree; its figures are below
-if it reached its global route in this session.
+tree on the same estimate (79.7 ps once routed).
 
-What the trials leave open: the patch stays at up to 87% after the tree in
-trial 2 (the balancing buffers in front of the gates stand there too), and
-whether routed wires keep the gates' clock pin slew under 60 ps is not
-known until a trial is routed.
+Trial 3, kept
+-------------
+
+Trial 2 with each stamp gate an ``ICGx8DC`` in LVT, from the clock tree on,
+then, with no overflow and setup met at global route, routed and signed
+off (the flow of this commit; the slice only, the top not built on it):
+
+==================================  =======================  =======================
+figure                              clean build              trial 3
+==================================  =======================  =======================
+after the tree, setup / hold        +39.4 / +8.5 ps          +34.6 / +8.5 ps
+first global route, setup / hold    -34.3 / -27.2 ps         +1.6 / +0.1 ps
+after its repair                    -84.2 / -14.4 ps,        +26.1 / +10.4 ps,
+                                    ended congested          no overflow
+guides over 30 um of detour         794 signal, 291 clock    680 signal, 239 clock
+stamp clock pins, TT, estimated     21.3 ps worst            44.8 ps worst, none
+                                                             over 60
+detailed route, by pass             9,987 ... 0 (7 passes)   10,481 ... 0 (8 passes)
+extracted, before the repair        -29.85 / -2.02 ps        +34.24 / -17.57 ps
+after routing
+repair after routing                17 cells changed, 4      1 hold buffer, no net
+                                    nets buffered for slew   over 300 ps; 54 nets
+                                                             (52 stamp clocks) routed
+                                                             again
+sign-off setup (SS) / hold          -4.2 / +6.2 ps           +35.7 / +7.0 ps (pass)
+sign-off slew over 320 ps           3 pins, 480.1 ps         none (pass)
+sign-off clock pin slew at TT       79.7 ps on 16 pins       78.3 ps on 45 pins
+                                                             (missed)
+clock check: insertion, skew (SS)   339.0, 69.1 ps           345.6, 77.2 ps (limits
+                                                             350 and 80)
+wire length                         270,222 um               262,910 um
+cell area                           3,904.6 um2              3,864.7 um2
+==================================  =======================  =======================
+
+Sign-off of trial 3 (``signoff run signoff/amq_slice.toml`` in the trial's
+clone, excerpt ``runs/excerpts/amq_slice_stamp_trial_signoff.txt``, picture
+``runs/slice_stamp_trial_routed.png``): slack and electrical pass, so their
+pending rows had nothing under them; clocks stays open; routing, drc, lvs,
+equiv, ir, bench, coverage, mutants and the other checks pass; record failed
+against the clean build's figures. The change is kept in the flow: it takes
+the slice's setup, hold and slew misses away at their cause. The slice's
+pending rows keep the clean build's figures until a clean build of this flow
+(and a top built on its slice) replaces them.
+
+What stays open: each stamp gate now drives its 17 flops over 55 to 63 um of
+the channel, and once routed the far flops see up to 78.3 ps at TT (45 pins
+over 60 ps); the stamp leaves still detour less than before but are long.
+The clock margins also shrank: insertion 345.6 ps against 350 and skew 77.2
+ps against 80 at SS. Not run on the trial: the scan check, flat timing and
+the ECO round, which need the top.

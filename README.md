@@ -38,6 +38,16 @@ marked below. The sign-off verdicts in the table are those of the runs with
 pending rows of commit `fcf32bf`; the earlier stage-by-stage figures are gone
 from this README.
 
+**The flow at this commit is not the clean build's flow.** After the clean
+build, the slice's clock tree stage takes the segment stamps' clock subtrees
+out and drives each stamp's 17 flops from an `ICGx8DC` clock gate (record
+"Slice stamp clocks", trial 3). Built from the clean build's placement as a
+trial of the slice alone, that slice passes slack (setup +35.7 ps, hold
++7.0 ps) and electrical in sign-off and still misses clock pin slew (78.3 ps
+at TT on 45 pins); the top, the ECO and the own checks have not been built
+on it, and a clean build of this commit has not run. The tables below are
+the clean build's, at commit `e336a63`'s flow.
+
 | configuration | verdict (`signoff run ... --record`, clean build) | open |
 |---|---|---|
 | `amq_slice` (base, 925.9 ps) | SIGNOFF OPEN, 24 checks pass (routing, drc, lvs, equiv, ir, die area among them) | slack, clocks, electrical |
@@ -112,7 +122,9 @@ Open, each with its figure and attempts in `signoff/pending`:
   is now known: one patch of the channel between the SRAM columns, filled to
   91% of its cell area by the tree under the 64 stamp clock gates, round
   which the global router takes nets 60 um and more out of their way (record
-  "Slice stamp clocks", with two more trials judged at global route);
+  "Slice stamp clocks"). The fourth attempt, now in the flow, passed slack
+  and slew in a trial of the slice alone and left the clock pin slew at
+  78.3 ps; it awaits a clean build of both levels;
 * across the hierarchy: flat setup -4.1 ps (base) and -5.1 ps (ECO) on the
   slices' SRAM write data, through that detoured net;
 * top: the levels check, which needs a signed-off slice; the top's scan pin
