@@ -41,18 +41,20 @@ $(1): FORCE $(RUN)/links
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) level, $(2) more inputs of its round
+# $(1) level, $(2) more inputs of its round, $(3) a script that adapts the base's database to
+# the ECO's views
 define level_eco
-$(eval $(call content_sum,$(B)/$(1)/sums/base.sum,$(ROOT)/build/$(1)/6_final.odb))
-$(B)/$(1)/6_0_base.odb: $(B)/$(1)/sums/base.sum
+$(eval $(call content_sum,$(B)/$(1)/sums/base.sum,$(ROOT)/build/$(1)/6_final.odb $(if $(3),$(ROOT)/$(3) $(2))))
+$(B)/$(1)/6_0_base.odb: $(B)/$(1)/sums/base.sum $(if $(3),$(2))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	cp $(ROOT)/build/$(1)/6_final.odb $$@
+	$(if $(3),$$(call OPENROAD,$(1),6_0_base,$(3)))
 
 # The round reads the base's extraction from its hand-off views rather than extracting in its own
 # session: extraction reorders every wire of the database and drops the detailed route's
 # min-area patches, so a round that routed nothing again saved the top with 16,836 M2 min-area
 # and 2,004 corner-spacing violations.
-$(eval $(call content_sum,$(B)/$(1)/sums/round1.sum,$(ROOT)/eco/round1.tcl $(ROOT)/flow/post_route.tcl $(ROOT)/flow/settings.tcl $(ROOT)/flow/$(1).tcl $(ROOT)/constraints/$(1).sdc $(ROOT)/build/$(1)/views/$(1)_slow.spef $(2)))
+$(eval $(call content_sum,$(B)/$(1)/sums/round1.sum,$(ROOT)/eco/round1.tcl $(ROOT)/flow/post_route.tcl $(ROOT)/flow/scan_out_paths.tcl $(ROOT)/flow/settings.tcl $(ROOT)/flow/$(1).tcl $(ROOT)/constraints/$(1).sdc $(ROOT)/build/$(1)/views/$(1)_slow.spef $(2)))
 $(B)/$(1)/6_0_round1.odb: $(B)/$(1)/sums/round1.sum $(B)/$(1)/6_0_base.odb $(ROOT)/build/$(1)/views/$(1)_slow.spef $(2)
 	$$(call OPENROAD,$(1),6_0_round1,eco/round1.tcl,THREADS=$(THREADS) SPEF=$(abspath $(ROOT)/build/$(1)/views/$(1)_slow.spef))
 
@@ -87,6 +89,7 @@ amq_LEFS = $(B)/amq_slice/views/amq_slice.lef $(KIT)/lef/fakeregfile_128x64.lef
 amq_GDS = $(B)/amq_slice/6_final.gds
 amq_GDS_RUN = build/amq_slice/6_final.gds
 amq_EMPTY = fakeregfile_.*|fakeram_.*
-$(eval $(call level_eco,amq,$(B)/amq_slice/views/amq_slice.lef))
+# Its start takes the ECO slice's abstract, which the base database does not carry.
+$(eval $(call level_eco,amq,$(B)/amq_slice/views/amq_slice.lef,eco/slice_abstract.tcl))
 
 FORCE:

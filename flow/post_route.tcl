@@ -167,6 +167,10 @@ dict for {name net} $detoured_nets {
 }
 puts "signal nets over $signal_slew_reroute ps after repair, buffered at their driver: [dict size $detoured_nets]"
 
+# The repairs may share a scan-out path with functional loads; see flow/scan_out_paths.tcl.
+source flow/scan_out_paths.tcl
+puts "scan-out path buffers twinned for their functional loads: [keep_scan_out_paths]"
+
 # Only new and resized cells move. An ECO round's threshold-voltage swaps keep their footprints
 # and stay where they are: legalization had moved four of the top's, clearing their nets.
 set locked {}
