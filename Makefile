@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: ci function early latency scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
+.PHONY: ci function early latency long-bench scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
 
 # the CI test command
 ci: function latency x-check
@@ -22,6 +22,10 @@ early:
 
 latency:
 	tests/latency/run
+
+# bench runs beyond the sign-off bench's budget of a run (the age counter's wrap)
+long-bench:
+	tests/long/run
 
 # scan shift through the placed netlists, and unknowns after reset in the RTL
 scan-check:

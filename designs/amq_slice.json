@@ -61,7 +61,8 @@
       "+test=fence +seed=1",
       "+test=latency +seed=1",
       "+test=pressure +seed=3",
-      "+test=workload +seed=2 +withdraw=30"
+      "+test=workload +seed=2 +withdraw=30",
+      "+test=segments +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -135,6 +135,13 @@ The slice has 5,039 flops and 97 clock gates, the top 4,392 flops, 46 clock
 gates and the two ``DFFASRHQNx1`` of the reset synchronizer. SLVT cells are
 7.1% of the slice and 3.7% of the top after repair.
 
+Other records
+-------------
+
+Records that are not flow runs: `scan-out paths and the ECO top's abstract`_
+(two fixes tried on the clean build's databases) and `surviving mutants`_
+(the bench's new runs and the mutants bars before and after).
+
 Run times
 ---------
 
@@ -160,3 +167,5 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _top post-route: top_post_route.rst
 .. _clean build: clean_build.rst
 .. _slice stamp clocks: slice_stamp_clocks.rst
+.. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst
+.. _surviving mutants: surviving_mutants.rst

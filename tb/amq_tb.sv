@@ -668,6 +668,16 @@ module amq_tb;
     return line;
   endfunction
 
+  // segment number inside its slice, {class, local destination}
+  function automatic int slice_segment(int segment);
+    return (segment % CLASSES) * 16 + (segment / CLASSES) % 16;
+  endfunction
+
+  // steps from the pick 'last' round the slice's segment numbers to 'segment'
+  function automatic int round_distance(int segment, int last);
+    return (segment - last - 1 + 64) % 64;
+  endfunction
+
   // one line per design review case, ok when the case added no error
   function automatic void report_case(string name, int errors_before, string detail);
     string verdict;
@@ -1442,6 +1452,7 @@ module amq_tb;
     int aged_segment;
     int full_segments [$];
     int position;
+    int last_full;
     int errors_before;
     int dest;
     longint words;
@@ -1493,6 +1504,16 @@ module amq_tb;
     if (order.size() != 15 || position != 4)
       fail($sformatf("%s: after the eight held segments, %0d full segments left ahead of the aged one (order %s), expected four",
                      what, position, segment_list(order)));
+
+    // The aged pick does not move the full kind's place in its round, so the
+    // two full segments after it (classes 1 and 2, neither held by an open
+    // class) go in segment-number order from the last full pick before it.
+    if (order.size() == 15 && position == 4) begin
+      last_full = slice_segment(order[11]);
+      if (round_distance(slice_segment(order[13]), last_full) > round_distance(slice_segment(order[14]), last_full))
+        fail($sformatf("%s: full segments %0d and %0d left in that order after the aged pick, but the round from segment %0d of the slice reaches %0d first",
+                       what, order[13], order[14], last_full, order[14]));
+    end
     $display("%s: segments left as %s, the aged segment %0d after %0d full ones", what, segment_list(order),
              aged_segment, position);
     report_case("picker", errors_before, "aged segment picked after four full ones");
@@ -2709,6 +2730,295 @@ module amq_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // segment counts and ages
+
+  // Two producers stream 32 messages into one segment of each slice, so that
+  // messages keep entering the intake while its count passes 14, 15 and 16.
+  // With no TIMEOUT the segment must leave as two full bursts. Every segment
+  // number of the slice in turn.
+  task automatic stream_every_segment();
+    int all [$];
+    int segments [LANES];
+    int dest;
+    int cls;
+    int next;
+    logic [63:0] any_order [$];
+    string what;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    set_timeouts(0, 0, 0, 0);
+    for (int number = 0; number < 64; number++) begin
+      what = $sformatf("32 messages streamed into segment %0d of each slice", number);
+      quiet();
+      u_sb.egress_log.delete();
+      u_sb.log_egress = 1;
+      for (int s = 0; s < LANES; s++) begin
+        dest = 16 * s + number % 16;
+        cls = number / 16;
+        segments[s] = dest * CLASSES + cls;
+        for (int m = 0; m < 32; m++)
+          u_prod.push(2 * s + m % 2, dest, cls);
+      end
+      wait_accepted(all, 200, what);
+      for (int s = 0; s < LANES; s++) begin
+        wait_logged(segments[s], 0, 32, 200, what);
+        next = check_burst(segments[s], s, 0, 16, any_order, what);
+        void'(check_burst(segments[s], s, next, 16, any_order, {what, ", second burst"}));
+      end
+    end
+    u_sb.log_egress = 0;
+  endtask
+
+  // Segments Y and W of class 0 in slice 0 wait at 15 messages, and their
+  // sixteenth messages are taken one edge apart, Y's first. Y's sixteenth
+  // fills the last free intake entry of its producer, whose other three
+  // entries wait on a full segment X of class 1, and the merge is otherwise
+  // idle. Class 1 is busy with the flush of the segments filled before X,
+  // so X cannot be picked, and one flush stream is free. Y is full a cycle
+  // before W and comes first in the picker's round, so it must leave first.
+  // The waiting messages stay in X, which differs for each producer.
+  task automatic fill_race(int first, int second);
+    int all [$];
+    int pair [$];
+    int fillers [$];
+    int base [PRODUCERS];
+    int dests [2];
+    int segments [2];
+    int full_dest;
+    int p;
+    int guard;
+    int position;
+    longint taken;
+    longint starts [2];
+    logic [63:0] words [2][$];
+    string what;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    pair = '{first, second};
+    for (int k = 0; k < PRODUCERS; k++)
+      if (k != first && k != second)
+        fillers.push_back(k);
+    dests = '{0, 1};
+    full_dest = 8 + first;
+    for (int i = 0; i < 2; i++)
+      segments[i] = dests[i] * CLASSES;
+    what = $sformatf("sixteenth messages of producers %0d and %0d one edge apart, the first in its last intake entry",
+                     first, second);
+    quiet();
+    u_sb.egress_log.delete();
+    u_sb.log_egress = 1;
+
+    // fifteen in each of Y and W
+    foreach (fillers[k])
+      base[fillers[k]] = u_prod.directed_log[fillers[k]].size();
+    for (int m = 0; m < 30; m++)
+      u_prod.push(fillers[m % fillers.size()], dests[m % 2], 0);
+    wait_accepted(fillers, 100, what);
+    wait_written(fillers, 100, what);
+    for (int m = 0; m < 30; m++) begin
+      p = fillers[m % fillers.size()];
+      words[m % 2].push_back(u_prod.directed_log[p][base[p] + m / fillers.size()].msg);
+    end
+
+    // three segments of class 1, then X
+    for (int m = 0; m < 4 * 16; m++)
+      u_prod.push(m % PRODUCERS, (m < 48) ? 2 + m / 16 : full_dest, 1);
+    wait_accepted(all, 200, what);
+    wait_written(all, 200, what);
+
+    // three messages wait on X, and Y's sixteenth follows them
+    taken = u_prod.accepted[first];
+    for (int k = 0; k < 3; k++)
+      u_prod.push(first, full_dest, 1);
+    u_prod.push(first, dests[0], 0);
+    guard = 0;
+    while (u_prod.accepted[first] < taken + 3 && guard < 50) begin
+      edges(1);
+      guard++;
+    end
+    u_prod.push(second, dests[1], 0);
+    wait_accepted(pair, 50, what);
+    words[0].push_back(u_prod.directed_log[first][$].msg);
+    words[1].push_back(u_prod.directed_log[second][$].msg);
+    if (u_prod.directed_log[second][$].accepted != u_prod.directed_log[first][$].accepted + 1)
+      fail($sformatf("%s: taken at edges %0d and %0d, the test lost its timing", what,
+                     u_prod.directed_log[first][$].accepted, u_prod.directed_log[second][$].accepted));
+
+    for (int i = 0; i < 2; i++) begin
+      wait_logged(segments[i], 0, 16, 400, what);
+      void'(check_burst(segments[i], 0, 0, 16, words[i], what));
+      starts[i] = first_word_edge(segments[i], 0, position);
+    end
+    if (starts[0] > starts[1])
+      fail($sformatf("%s: destination %0d left at edge %0d, after destination %0d at edge %0d", what, dests[0],
+                     starts[0], dests[1], starts[1]));
+    wait_logged(full_dest * CLASSES + 1, 0, 16, 400, what);
+    u_sb.log_egress = 0;
+  endtask
+
+  // One message into every segment of every slice, with a different TIMEOUT
+  // for each class. None may leave before its TIMEOUT has passed from its
+  // write, which is at E+5 at the earliest.
+  task automatic age_every_segment();
+    int limits [CLASSES];
+    int all [$];
+    int base [PRODUCERS];
+    int dest;
+    int cls;
+    int segment;
+    longint earliest [SEGMENTS];
+    string what;
+    limits = '{300, 340, 380, 420};
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    what = "one message in every segment";
+    set_timeouts(limits[0], limits[1], limits[2], limits[3]);
+    quiet();
+    if (u_sb.outstanding != 0)
+      fail($sformatf("%s: %0d messages held at the start", what, u_sb.outstanding));
+    for (int p = 0; p < PRODUCERS; p++)
+      base[p] = u_prod.directed_log[p].size();
+
+    // slices in turn, so that every slice takes two producers
+    for (int k = 0; k < SEGMENTS; k++) begin
+      dest = 16 * (k % LANES) + (k / LANES) % 16;
+      cls = k / DESTS;
+      u_prod.push(k % PRODUCERS, dest, cls);
+    end
+    wait_accepted(all, 400, what);
+    for (int p = 0; p < PRODUCERS; p++)
+      for (int i = base[p]; i < u_prod.directed_log[p].size(); i++) begin
+        segment = message_segment(u_prod.directed_log[p][i].msg);
+        earliest[segment] = u_prod.directed_log[p][i].accepted + 5 + limits[segment % CLASSES];
+      end
+
+    for (int k = 0; k < SEGMENTS; k++)
+      wait_segment_empty(k, 1200, what);
+    for (int k = 0; k < SEGMENTS; k++)
+      if (u_sb.last_egress[k] < earliest[k])
+        fail($sformatf("%s: destination %0d class %0d left at edge %0d, before its TIMEOUT of %0d (edge %0d)", what,
+                       k / CLASSES, k % CLASSES, u_sb.last_egress[k], limits[k % CLASSES], earliest[k]));
+  endtask
+
+  // An aged segment becomes ready between T and T+64 cycles after its first
+  // append, whatever the phase of its write against the age check. Sixteen
+  // single-word segments, four in each slice with check phases well apart,
+  // are written once a round, each round one cycle later in the 64-cycle
+  // check period. Over the 64 rounds the delays from acceptance to egress of
+  // each segment may then span at most 64 cycles.
+  task automatic age_phase_sweep();
+    int limit;
+    int users [$];
+    int producer [16];
+    int dest [16];
+    int cls [16];
+    int segment [16];
+    int position;
+    longint low [16];
+    longint high [16];
+    longint delay;
+    longint start;
+    string what;
+    limit = 24;
+    users = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int j = 0; j < 16; j++) begin
+      producer[j] = 2 * (j / 4) + j % 2;
+      cls[j] = j % 4;
+      dest[j] = 16 * (j / 4) + j % 4;
+      segment[j] = dest[j] * CLASSES + cls[j];
+      low[j] = -1;
+      high[j] = -1;
+    end
+    set_timeouts(limit, limit, limit, limit);
+    quiet();
+    start = last_edge();
+    for (int round = 0; round < AGE_STEP; round++) begin
+      what = $sformatf("age phase sweep, round %0d", round);
+      while ((last_edge() - start) % AGE_STEP != round)
+        edges(1);
+      for (int j = 0; j < 16; j++)
+        u_prod.push(producer[j], dest[j], cls[j]);
+      wait_accepted(users, 50, what);
+      for (int j = 0; j < 16; j++)
+        wait_segment_empty(segment[j], limit + 2 * AGE_STEP + PICK_MARGIN, what);
+
+      // producer 2s sent classes 0 and 2 of slice s, producer 2s+1 classes 1 and 3
+      for (int j = 0; j < 16; j++) begin
+        position = u_prod.directed_log[producer[j]].size() - 2 + cls[j] / 2;
+        delay = u_sb.last_egress[segment[j]] - u_prod.directed_log[producer[j]][position].accepted;
+        if (delay < 5 + limit)
+          fail($sformatf("%s: destination %0d class %0d left %0d cycles after acceptance, TIMEOUT %0d", what,
+                         dest[j], cls[j], delay, limit));
+        if (low[j] < 0 || delay < low[j])
+          low[j] = delay;
+        if (delay > high[j])
+          high[j] = delay;
+      end
+    end
+    for (int j = 0; j < 16; j++)
+      if (high[j] - low[j] > AGE_STEP)
+        fail($sformatf("age phase sweep: destination %0d class %0d left %0d to %0d cycles after acceptance over %0d write phases, a spread over %0d",
+                       dest[j], cls[j], low[j], high[j], AGE_STEP, AGE_STEP));
+    $display("age phase sweep: TIMEOUT %0d, delays from acceptance to egress %0d to %0d in slice 0 class 0", limit,
+             low[0], high[0]);
+  endtask
+
+  // Segments wait with no TIMEOUT for longer than the 17-bit age stamp can
+  // count. Their age must not wrap: once TIMEOUT0 is raised, every waiting
+  // class-0 segment has aged and leaves at its next check. An age that had
+  // wrapped would be a few hundred cycles and wait for the new TIMEOUT of
+  // 8000.
+  task automatic age_wrap();
+    longint stamp_range;
+    int all [$];
+    longint written;
+    longint changed;
+    bit waiting;
+    string what;
+    stamp_range = 131072;
+    all = '{0, 1, 2, 3, 4, 5, 6, 7};
+    what = "class 0 held past the age stamp's range";
+    set_timeouts(0, 0, 0, 0);
+    quiet();
+    for (int d = 0; d < DESTS; d++)
+      u_prod.push(d % PRODUCERS, d, 0);
+    wait_accepted(all, 100, what);
+    wait_written(all, 100, what);
+    written = last_edge();
+    edges(stamp_range + 200);
+    for (int d = 0; d < DESTS; d++)
+      if (u_sb.outstanding_segment[d * CLASSES] != 1)
+        fail($sformatf("%s: destination %0d left while TIMEOUT0 was zero", what, d));
+
+    write_reg(REG_TIMEOUT0, 8000);
+    changed = last_edge();
+    do begin
+      edges(1);
+      waiting = 0;
+      for (int d = 0; d < DESTS; d++)
+        if (u_sb.outstanding_segment[d * CLASSES] != 0)
+          waiting = 1;
+    end while (waiting && last_edge() < changed + 400);
+    for (int d = 0; d < DESTS; d++)
+      if (u_sb.outstanding_segment[d * CLASSES] != 0)
+        fail($sformatf("%s: destination %0d, written by edge %0d, still held %0d cycles after TIMEOUT0 went from 0 to 8000",
+                       what, d, written, last_edge() - changed));
+  endtask
+
+  task automatic test_segments();
+    stream_every_segment();
+    for (int p = 0; p < PRODUCERS; p++)
+      fill_race(p, (p + 1) % PRODUCERS);
+    drain();
+    age_every_segment();
+    age_phase_sweep();
+    drain();
+  endtask
+
+  // Over 2^17 cycles, too long for the sign-off runs
+  task automatic test_wrap();
+    age_wrap();
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------
   // run
 
   initial begin
@@ -2725,6 +3035,8 @@ module amq_tb;
       "fence": cycle_limit = 20000;
       "latency": cycle_limit = 12000;
       "pressure": cycle_limit = 16000;
+      "segments": cycle_limit = 40000;
+      "wrap": cycle_limit = 140000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2754,14 +3066,13 @@ module amq_tb;
     if (test_name == "reset")
       u_prod.push(below(PRODUCERS), pick_dest(), below(CLASSES));
     edges(14);
-    fork
-      rst_n = 1;
-      begin
-        @(posedge hclk);
-        #(hdrive_ns);
-        hresetn = 1;
-      end
-    join
+
+    // Released in sequence, not in a fork: Verilator 5.046 with line coverage
+    // split this block's fork from its join variable and failed to compile.
+    rst_n = 1;
+    @(posedge hclk);
+    #(hdrive_ns);
+    hresetn = 1;
     wait_core_ready();
     if (test_name == "reset") begin
       edges(2);
@@ -2783,6 +3094,8 @@ module amq_tb;
       "fence": test_fence();
       "latency": test_latency();
       "pressure": test_pressure();
+      "segments": test_segments();
+      "wrap": test_wrap();
       default: ;
     endcase
     finish_run();

@@ -137,19 +137,16 @@ Open, each with its figure and attempts in `signoff/pending`:
 * latency under load (the 8-cycle bound holds only under the condition in the
   interface specification).
 
-Surviving mutants (sign-off mutants passes at both levels, 90% and 96.7%;
-better tests for these are not written yet): at the top, a lane's stream slot
-reset value, which is written at every stream's first word before it is read;
-at the slice, `value == 5'd14` stuck at 0 in the append's `seg_last_next`
-(`rtl/amq_slice_append.sv` line 58), `~take_aged` stuck at 1 in the picker's
-`take_full` (`rtl/amq_slice_picker.sv` line 97) and `u_age.fetched[1]` stuck
-at 1 (`rtl/amq_slice_age.sv` line 88), and five control mutants (15 of 20
-caught, the bar 70%): `ent_valid[15]` stuck at 0 in the intake's clock gate
-enable (`rtl/amq_slice_intake.sv` line 48), `m_valid` stuck at 1 in the
-merge's segment match (`rtl/amq_slice_merge.sv` line 102), and three in the
-age check's restamp (`rtl/amq_slice_age.sv` line 101: the term
-`check_active & elapsed[16]` inverted or stuck at 1, `restamp[10]` stuck at
-0). Figures from the record runs of the clean build.
+Surviving mutants: the clean build's sign-off runs left 3 of 30 "all" and 5
+of 20 control mutants alive in the slice and 1 of 30 in the top. The bench
+now has `+test=segments` and a stronger pick-order check (record "Surviving
+mutants"); with it, `signoff run ... --only bench,coverage,mutants` gives
+30 of 30 and 18 of 20 in the slice and 29 of 30 and 20 of 20 in the top
+(runs/excerpts/bench_mutants.txt). Still alive: the top's lane stream slot
+reset value and the slice's intake entry 15 clock gate enable, both
+equivalent at `amq` (record "Surviving mutants" gives the argument), and the
+slice's `restamp[10]` stuck at 0, which only the 131,521-cycle
+`make long-bench` run shows, over the bench's budget of a run.
 
 Known weaknesses: the global-route stage reads overflow from the report of its
 last incremental route, which the router did not write although it ended
