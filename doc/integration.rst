@@ -236,27 +236,30 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - "Top clock tree"
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
-     - 339.0 ps latest at SS, skew 69.1 ps (``make clock-check``)
-     - "Clean build"
+     - 345.6 ps latest at SS, skew 77.2 ps (slice clock tree check)
+     - "Clean build, second run"
    * - clock pin slew at TT
      - 60 ps
-     - slice 79.7 ps on 16 of 5,039 pins (segment stamp flops), missed; top
+     - slice 78.3 ps on 45 of 5,039 pins (segment stamp flops), missed; top
        at most 50.2 ps, passes
-     - "Slice stamp clocks", "Clean build"
+     - "Clean build, second run", "Clean build"
    * - skew over the top's port registers at SS (sign-off)
      - 46.3 ps
-     - 29.0 ps at the top, 41.5 ps in the slice, both pass
-     - "Clean build"
+     - 29.0 ps at the top, 22.3 ps in the slice, both pass
+     - "Clean build", "Clean build, second run"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
      - 235.0 and 18.1 ps at SS, 146.7 and 11.0 ps at FF, 177.5 and 13.1 ps at
        TT (clean build)
      - ``runs/excerpts/flat_and_targets.txt``
 
-The figures are those of the clean build (``make signoff`` from a clean
-clone, commit ``e336a63``). The clock pin slew at TT is missed in the slice
-and stays open (see Open items); at the top it passes, and flat skew and the
-port register skew pass. The top's flops are aimed band by band from
+The slice's figures come from the second clean build (``make signoff`` from
+a clean clone of commit ``1459ee1``), whose slice drives each segment stamp's
+flops from its own clock gate; the figures across the hierarchy and the top's
+come from the first (commit ``e336a63``), whose slice still had a tree under
+the stamp gates, and were not measured again on the new slice. The clock pin
+slew at TT is missed in the slice and stays open (see Open items); at the
+top it passes, and flat skew and the port register skew pass. The top's flops are aimed band by band from
 the routed arrivals of the previous tree (run record "Top clock tree").
 
 Because the port budgets count from the mean arrival at the block's
@@ -427,17 +430,20 @@ Open items
 
 Neither level is signed off. The open items, each with its figure, its
 attempts and what limits it, are the rows of ``signoff/pending``, and the
-README's table "Targets and results" gives the measured figures of the clean
-build. For the integrator the ones that matter are: setup inside the slice
-at 925.9 ps (-4.2 ps at the slow corner on the synchronous reset into the
-segment stamps' clock counter, and -4.1 ps in flat timing on the write data
-of one SRAM in each slice; the 888.9 ps ECO slice misses by 5.1 ps); slew
-over 320 ps on three pins of one slice net; and the clock pin slew at TT in
-the slice (79.7 ps against 60, on the segment stamps' flops). All four come
-from one crowded patch of the slice's channel (run record "Slice stamp
-clocks"); the flow has since changed the stamps' clock gating, which in a
-trial of the slice alone met setup, hold and slew and left the clock pin
-slew at 78.3 ps, and no clean build of both levels has run with it. The top meets setup, hold, slew and its clock targets in both
-revisions; the ECO top's database still carries the base slice's abstract,
-and one scan-out path of the top shares a net with functional logic (its
-chain shifts correctly).
+README's table "Targets and results" gives the measured figures of the two
+clean builds. For the integrator the one that matters inside the slice is
+the clock pin slew at TT (78.3 ps against 60, on 45 of the segment stamps'
+flops, in both revisions); the flow now clones each stamp's clock gate, and
+a trial of the slice alone with it met the clock pin slew (54.3 ps) and
+every other sign-off check but record, with no clean build of both levels
+yet. The slice meets setup, hold and slew in both revisions in the second
+clean build. Flat timing across both levels was last run on the first clean
+build's slice, where it missed setup by 4.1 ps on one SRAM's write data in
+each slice, through a net that the second build's slice no longer detours;
+it has not been run on the new slice. The top meets setup, hold, slew and
+its clock targets in both revisions (first clean build). In that build the
+ECO top's database carried the base slice's abstract, and one scan-out path
+of the top shared a net with functional logic (its chain shifts correctly);
+the flow now starts the ECO top on the ECO slice's abstract and keeps the
+scan-out paths to themselves, and both fixes were shown on copies of those
+databases, not yet in a build.

@@ -75,6 +75,58 @@ foreach inst [$block getInsts] {
 }
 puts "stamp clock gates driving their flops: $stamp_gates, tree cells taken out: $stamp_buffers"
 
+# Each stamp gate is cloned: its 17 flops spread over the whole stamp patch (about 25 by 40 um),
+# and a gate in the middle drove 55 to 63 um of leaf wire, which gave up to 78.3 ps of clock pin
+# slew at the typical corner once routed. The flops are split in two by a two-means on their
+# places, the clone takes the second group on a net of its own with the same clock, enable and
+# test enable, and each gate stands at its group's centre (legalized below).
+proc centre {points} {
+  set sx 0.0; set sy 0.0
+  foreach point $points { lassign $point x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+  list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
+}
+set stamp_clones 0
+foreach inst [$block getInsts] {
+  if {![string match {u_age.g_stamp*.u_gate.u_icg} [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set places [lmap iterm $sinks { lrange [$iterm getAvgXY] 1 2 }]
+  # seeds: the two flops farthest apart along the wider spread
+  set xs [lmap point $places { lindex $point 0 }]
+  set ys [lmap point $places { lindex $point 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) > ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+  set seeds [list [lindex $places [lindex $order 0]] [lindex $places [lindex $order end]]]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups [list {} {}]
+    foreach point $places iterm $sinks {
+      set distances [lmap seed $seeds { expr {abs([lindex $point 0] - [lindex $seed 0]) + abs([lindex $point 1] - [lindex $seed 1])} }]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $side [concat [lindex $groups $side] [list [list $point $iterm]]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} { error "stamp gate [$inst getName]: a group is empty" }
+    set seeds [lmap group $groups { centre [lmap entry $group { lindex $entry 0 }] }]
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone"]
+  set clone_net [odb::dbNet_create $block "[$gated getName]_clone"]
+  $clone_net setSigType CLOCK
+  foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+  [$clone findITerm GCLK] connect $clone_net
+  foreach entry [lindex $groups 1] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach cell [list $inst $clone] seed $seeds {
+    lassign $seed x y
+    set x [expr {int($x) - [[$cell getMaster] getWidth] / 2}]
+    $cell setLocation $x [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+  }
+  incr stamp_clones
+}
+puts "stamp clock gates cloned: $stamp_clones"
+
 # The builder balances the clock-gate branches against the register tree coarsely: register
 # clock pins spread over about 100 ps. Every leaf net whose pins arrive early is given buffers
 # in front of its driver until its mean arrival (slow corner) is near the aim.

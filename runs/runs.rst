@@ -61,6 +61,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `slice stamp clocks`_ 2       slice  global route    +39.9     0         +10.1   0         n/a     not read   not read
 `slice stamp clocks`_ 3       slice  global route    +26.1     0         +10.4   0         n/a     not read   not read
 `slice stamp clocks`_ 3       slice  routed, filled  +35.7     0         +7.0    0         0       3,864.7    not read
+`clean build 2`_              slice  routed, filled  +35.7     0         +7.0    0         0       3,864.7    52.90%
+`clean build 2`_ ECO          slice  ECO, filled     +22.0     0         +7.3    0         0       3,864.7    52.90%
+`slice stamp clocks`_ 4       slice  global route    +32.7     0         +7.8    0         n/a     not read   not read
+`slice stamp clocks`_ 4       slice  routed, filled  +31.8     0         +6.1    0         0       3,919.5    53.33%
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -166,6 +170,7 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _ECO round 1: eco_round1.rst
 .. _top post-route: top_post_route.rst
 .. _clean build: clean_build.rst
+.. _clean build 2: clean_build_2.rst
 .. _slice stamp clocks: slice_stamp_clocks.rst
 .. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst
 .. _surviving mutants: surviving_mutants.rst

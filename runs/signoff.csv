@@ -31,29 +31,29 @@ amq_eco,timed_endpoints,23673
 amq_eco,wire_length_um,339235
 amq_slice,bench_cycles,7146
 amq_slice,bench_msgs_per_cycle,3.87
-amq_slice,cell_area_um2,3904.58
+amq_slice,cell_area_um2,3864.75
 amq_slice,core_area_um2,12718.1
 amq_slice,die_area_um2,13265.8
 amq_slice,excepted_endpoints,0
 amq_slice,exceptions,4
-amq_slice,hold_slack_ns,0.006206
+amq_slice,hold_slack_ns,0.007037
 amq_slice,period_ns,0.9259
-amq_slice,power_mw,28.1837
-amq_slice,setup_slack_ns,-0.00415
+amq_slice,power_mw,28.5947
+amq_slice,setup_slack_ns,0.035673
 amq_slice,synth_cells,20259
 amq_slice,timed_endpoints,21106
-amq_slice,wire_length_um,270222
+amq_slice,wire_length_um,262911
 amq_slice_eco,bench_cycles,7146
 amq_slice_eco,bench_msgs_per_cycle,3.87
-amq_slice_eco,cell_area_um2,3904.58
+amq_slice_eco,cell_area_um2,3864.75
 amq_slice_eco,core_area_um2,12718.1
 amq_slice_eco,die_area_um2,13265.8
 amq_slice_eco,excepted_endpoints,0
 amq_slice_eco,exceptions,4
-amq_slice_eco,hold_slack_ns,0.006388
+amq_slice_eco,hold_slack_ns,0.007273
 amq_slice_eco,period_ns,0.8889
-amq_slice_eco,power_mw,29.0202
-amq_slice_eco,setup_slack_ns,-0.005059
+amq_slice_eco,power_mw,29.458
+amq_slice_eco,setup_slack_ns,0.021992
 amq_slice_eco,synth_cells,20259
 amq_slice_eco,timed_endpoints,21106
-amq_slice_eco,wire_length_um,269835
+amq_slice_eco,wire_length_um,262951

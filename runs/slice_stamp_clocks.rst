@@ -128,3 +128,51 @@ over 60 ps); the stamp leaves still detour less than before but are long.
 The clock margins also shrank: insertion 345.6 ps against 350 and skew 77.2
 ps against 80 at SS. Not run on the trial: the scan check, flat timing and
 the ECO round, which need the top.
+
+Trial 4, kept
+-------------
+
+Clean build 2 (record "Clean build, second run") reproduced trial 3 exactly,
+78.3 ps on 45 pins. Read on its routed slice, the stamp leaves are the whole
+miss: each gate sits near the middle of its 17 flops, which spread over the
+stamp patch (about 25 by 40 um), so every leaf carries 55 to 63 um of wire.
+
+Trial 4 clones each stamp gate: the flops are split in two by a two-means on
+their places, the clone takes the second group on a net of its own with the
+same clock, enable and test enable, and each gate is placed at its group's
+centre before legalization. Sign-off proves clock gates as enables, so the
+clones are equivalent to the RTL's one gate. From clean build 2's placement,
+8 threads, in a trial clone (the stages after the tree ran at low priority
+beside the clean build):
+
+==================================  =======================  =======================
+figure                              trial 3 (clean build 2)  trial 4
+==================================  =======================  =======================
+balance buffers in the tree stage   483                      650
+after the tree, setup / hold        +34.6 / +8.5 ps          +37.6 / +8.5 ps
+first global route, setup / hold    +1.6 / +0.1 ps           +0.5 / +6.1 ps
+after its repair                    +26.1 / +10.4 ps         +32.7 / +7.8 ps,
+                                                             no overflow
+detailed route, by pass             7,595 ... 0 (8 passes)   8,129 ... 0 (6 passes)
+clock pin slew at TT, routed and    78.3 ps, 45 pins over    35.5 ps worst on the
+extracted (before the repair                                 stamp flops, 54.3 ps
+after routing)                                               overall, none over
+repair after routing                1 hold buffer            nothing changed
+sign-off setup (SS) / hold          +35.7 / +7.0 ps          +31.8 / +6.1 ps
+sign-off clock pin slew at TT       78.3 ps (missed)         54.3 ps (pass)
+sign-off skew, port register skew   70.1, 22.3 ps            54.2, 21.0 ps
+clock check at SS: insertion, skew  345.6, 77.2 ps           329.9, 60.7 ps
+clock check at TT: slew             78.3 ps (missed)         54.3 ps (within)
+cell area, utilization              3,864.7 um2, 52.90%      3,919.5 um2, 53.33%
+power (sign-off)                    28.6 mW                  29.2 mW
+==================================  =======================  =======================
+
+Sign-off of trial 4 (``signoff run signoff/amq_slice.toml`` in the trial
+clone, with the clock row taken out of its pending; excerpt
+``runs/excerpts/amq_slice_clone_trial_signoff.txt``): 27 checks pass, among
+them clocks, slack, electrical, equiv, lvs, drc, routing, ir and mutants;
+the one failure is record, whose power figure (29.2 mW) lies 2.1% above
+clean build 2's. The own clock tree check is within its targets at every
+corner. The change is kept in the flow. Not run on the trial: the top, flat
+timing and the scan check, which need a top built on this slice; the ECO
+slice on this base is in record "Clean build, second run" if it ran.

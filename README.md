@@ -11,92 +11,96 @@ built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
 
 ![amq routed](runs/amq_routed_small.png) ![amq_slice routed](runs/amq_slice_routed_small.png)
 
-The routed top of the clean build (record "Clean build" in
+The routed top of clean build 1 (record "Clean build" in
 [runs/](runs/runs.rst)): four slices in a row, staging register files in the
 north band, ingress and broadcast registers and the clock trunk in the south
 band, the AHB-Lite pins on the west edge beside the north band. Beside it,
-the routed slice of the 53% outline (record "Slice outline at 53%"): four
-SRAMs in two columns in the north half, ingress pins on the south edge.
+the routed slice of clean build 2 (record "Clean build, second run") in the
+53% outline: four SRAMs in two columns in the north half, ingress pins on
+the south edge.
 
 ## Status
 
-Release 1.0 is not signed off, and no level gives SIGNOFF PASS. Every figure
-below comes from the **clean build**: `make signoff` from a clean clone with
-an empty `build/` and an empty HOME, on 8 threads. It ran in two parts in one
-clone (record "Clean build"). The first, at commit `2044d75` (13:24 to 16:23),
-built the slice and its ECO to GDS and views and the top through its detailed
-route, until the kernel's out-of-memory killer ended the top's repair after
-routing while CI and sign-off runs shared the machine. The second, with the
-clone fast-forwarded to commit `e336a63` (the same flow, constraints and ECO
-scripts; `make signoff` now runs its steps side by side), ran `make signoff`
-again from 17:54 to 20:04: every stage decides by the content of its inputs,
-so make went on from the top's repair after routing, built the top and the
-ECO top, and ran `signoff` on the four configurations and every own check.
-Its build steps all passed; `make signoff` exits 1 because of the checks
-marked below. The sign-off verdicts in the table are those of the runs with
-`--record` made afterwards in the same clone on the same databases, with the
-pending rows of commit `fcf32bf`; the earlier stage-by-stage figures are gone
-from this README.
+Release 1.0 is not signed off, and no level gives SIGNOFF PASS. The figures
+come from two clean builds, each `make signoff` from a clean clone with an
+empty `build/` and an empty HOME, on 8 threads; every figure below names its
+build.
 
-**The flow at this commit is not the clean build's flow.** After the clean
-build, the slice's clock tree stage takes the segment stamps' clock subtrees
-out and drives each stamp's 17 flops from an `ICGx8DC` clock gate (record
-"Slice stamp clocks", trial 3). Built from the clean build's placement as a
-trial of the slice alone, that slice passes slack (setup +35.7 ps, hold
-+7.0 ps) and electrical in sign-off and still misses clock pin slew (78.3 ps
-at TT on 45 pins); the top, the ECO and the own checks have not been built
-on it, and a clean build of this commit has not run. The tables below are
-the clean build's, at commit `e336a63`'s flow.
+* **Clean build 2**, commit `1459ee1` (record "Clean build, second run"):
+  the slice and the ECO slice, built to GDS and views and signed off. The
+  top's detailed route in that run was killed by the out-of-memory killer
+  while a trial and two sign-off runs shared the machine, was resumed, and
+  was stopped unfinished at the end of the working session. This build has
+  no top, no ECO top and none of the own checks that read them.
+* **Clean build 1**, commit `e336a63`'s flow (record "Clean build"): the top
+  and the ECO top, and the checks across both levels. They were built on
+  that build's slice, whose stamp clock tree was changed since (record
+  "Slice stamp clocks", trial 3).
 
-| configuration | verdict (`signoff run ... --record`, clean build) | open |
-|---|---|---|
-| `amq_slice` (base, 925.9 ps) | SIGNOFF OPEN, 24 checks pass (routing, drc, lvs, equiv, ir, die area among them) | slack, clocks, electrical |
-| `amq_slice_eco` (888.9 ps) | SIGNOFF OPEN, 25 checks pass (frozen and equiv among them) | slack, clocks, electrical |
-| `amq` (base) | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, routing, lvs, drc, ir, macros among them) | levels |
-| `amq_eco` | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, frozen, equiv, routing, lvs, drc, ir among them) | macros, levels |
+**The flow at this commit is not clean build 2's flow.** It adds trial 4 of
+record "Slice stamp clocks": each segment stamp's clock gate is cloned, and
+the gate and its clone each drive about half of the stamp's 17 flops. Built
+from clean build 2's placement as a trial of the slice alone, that slice
+passes every check of sign-off but record (27 pass; its power, 29.2 mW, is
+2.1% above clean build 2's figure): clock pin slew 54.3 ps at TT, setup
++31.8 ps, hold +6.1 ps, and the own clock tree check within its targets at
+every corner. The top, the ECO and the checks across both
+levels have not been built on it, and no clean build of this commit has run.
+Because the flow's slice meets the clock pin slew, `signoff/pending` at this
+commit has no clock row for either slice configuration; clean build 2's
+databases still miss it (table below).
 
-The project's own checks in that `make signoff`: `make targets`,
-`make targets-eco`, `make eco-count`, `make x-check` and the latency harness
-pass (the harness passes the isolated bound; the loaded figures are its
-report); `make scan-check` fails on the top's scan pin proof, `make
-clock-check` on the slice's stamp flops, `make flat` and `make flat-eco` on
-the slices' SRAM write data; the headroom report ran. Inside `make signoff`
-the top's two sign-off runs ended SIGNOFF FAIL, on pending rows that had
-nothing left under them (the top's clock pin slew now passes: rows removed)
-and on the record of the stage build's figures (recorded again); their
-other checks are as above.
+| configuration | build | verdict (`signoff run ... --record`) | open |
+|---|---|---|---|
+| `amq_slice` (base, 925.9 ps) | 2 | SIGNOFF OPEN, 26 checks pass (slack, electrical, routing, drc, lvs, equiv, ir, die area among them) | clocks |
+| `amq_slice_eco` (888.9 ps) | 2 | SIGNOFF OPEN, 27 checks pass (slack, electrical, frozen, equiv among them) | clocks |
+| `amq` (base) | 1 | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, routing, lvs, drc, ir, macros among them) | levels |
+| `amq_eco` | 1 | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, frozen, equiv, routing, lvs, drc, ir among them) | macros, levels |
 
-Release runs (`signoff run ... --release`, nothing may be open) are in
-runs/release.rst. Every open item is in `signoff/pending` with its figure,
-its attempts and what limits it.
+Inside `make signoff` of clean build 2 the two slice runs ended SIGNOFF
+FAIL, on the record of clean build 1's figures and, for the ECO slice, on
+two pending rows that had nothing left under them (slack and slew now pass);
+both were recorded again and the rows removed. The verdicts above are those
+of the record runs on the same databases. Release runs (`--release`, nothing
+may be open) are in runs/release.rst: both slice configurations of clean build 2 FAIL on clocks alone; the top and the ECO
+top of clean build 1 FAIL on levels, and on macros for the ECO top.
+
+Own checks: in clean build 2, `make x-check` and the latency harness pass,
+and the slice's clock tree check is within its insertion and skew targets at
+every corner but misses clock pin slew at TT (the same 45 pins). In clean
+build 1, `make targets`, `make targets-eco` and `make eco-count` pass; `make
+scan-check` failed on the top's scan pin proof, `make flat` and `make
+flat-eco` on the slices' SRAM write data (through a net that clean build 2's
+slice no longer detours). The scan pin fix was shown on clean build 1's top
+(record "Scan-out paths and the ECO top's abstract"), not yet in a build.
 
 ## Targets and results
 
 Base is the 1.08 GHz build (925.9 ps), ECO its 1.125 GHz timing ECO (888.9
-ps, record "Timing ECO, round 1"). All figures are the clean build's (see
-Status).
+ps, record "Timing ECO, round 1"). The build column says which clean build a
+figure comes from (see Status).
 
-| target | specification | base, 925.9 ps | ECO, 888.9 ps | run |
+| target | specification | base, 925.9 ps | ECO, 888.9 ps | build, run |
 |---|---|---|---|---|
-| slice setup and hold | slack at least 0 at every corner, both modes | setup -4.2 ps at SS on 4 endpoints (`rst_n` to the stamp clock counter `u_age.now[4]`), missed; hold +6.2 ps (FF) | setup -5.1 ps at SS on 1 endpoint (SRAM write data), missed; hold passes | sign-off slack |
-| top setup and hold | the same | setup +29.3 ps at SS, hold +2.2 ps (pass) | setup +27.5 ps at SS, hold +0.05 ps (pass) | sign-off slack |
-| flat timing across both levels | the same, every corner and mode | setup -4.1 ps at SS on the write data of one SRAM in each slice (missed); hold +11.1, +6.1 and +11.8 ps at SS, FF and TT (pass) | setup -5.1 ps at SS (missed); hold +11.0, +4.7 and +9.5 ps (pass) | `make flat`, `make flat-eco` |
-| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | sign-off bench; `make model` |
-| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | runs/latency_under_load.rst |
-| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | sign-off size |
-| ECO changes per round | at most 4% of a level's instances | n/a | slice 199 of 23,876 (0.83%); top 2 of 25,675 (0.008%) | `make eco-count` |
-| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | floorplan |
-| slice utilization | 53% routed | 53.21% | 53.21% | `make targets` |
-| SLVT share | at most 32% per level and in all | slice 9.90%, top 2.81%, 8.40% in all | slice 10.73%, top 2.82% | `make targets`, `make targets-eco` |
-| channels between slices | at most 12 um | 10.01 um | frozen | `make targets` |
-| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 339.0 ps, skew 69.1 ps at SS (pass); port register skew 41.5 ps (pass); clock pin slew 79.7 ps at TT on 16 stamp flops (missed) | frozen; 80.1 ps at TT on 16 pins (missed) | `make clock-check`, sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 563.3 ps, skew 74.1 ps at SS (pass); top clock pin slew at most 50.2 ps at TT (pass); port register skew 29.0 ps (pass) | insertion 564.3 ps, skew 74.0 ps (pass); clock pin slew passes | `make flat`, `make clock-check`, sign-off clocks |
-| slew | 320 ps | slice: 3 pins of one net over (480.1 ps at SS, missed); top: none over (pass) | slice: 1 pin (370.5 ps, missed); top: pass | sign-off electrical |
-| static IR drop | 3% per rail (0.6% slice, 2.4% top) | slice 0.19% VDD, 0.25% VSS; both levels added VDD 1.64%, VSS 1.69% | both levels added VDD 1.68%, VSS 1.75% | sign-off ir, `make targets` |
-| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | sign-off |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels; the ECO top's database carries the base slice's abstract (sign-off macros fails) | `make views` |
-| bench, coverage, mutants | sign-off bars | all runs pass; mutants 90% (slice) and 96.7% (top) | the same | sign-off |
-| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187); the scan pin proof passes at the slice and fails at the top on `scan_out[17]`, whose path shares a net with a functional load (missed) | n/a (the ECO changes no flop) | `make scan-check` |
+| slice setup and hold | slack at least 0 at every corner, both modes | setup +35.7 ps at SS, hold +7.0 ps at FF (pass) | setup +22.0 ps at SS, hold +7.3 ps (pass) | 2, sign-off slack |
+| top setup and hold | the same | setup +29.3 ps at SS, hold +2.2 ps (pass) | setup +27.5 ps at SS, hold +0.05 ps (pass) | 1, sign-off slack |
+| flat timing across both levels | the same, every corner and mode | setup -4.1 ps at SS on the write data of one SRAM in each slice (missed, through the detoured net of build 1's slice); hold +11.1, +6.1 and +11.8 ps at SS, FF and TT (pass) | setup -5.1 ps at SS (missed); hold +11.0, +4.7 and +9.5 ps (pass) | 1, `make flat`, `make flat-eco` |
+| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 2, sign-off bench; `make model` |
+| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 2, runs/latency_under_load.rst |
+| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 2 and 1, sign-off size |
+| ECO changes per round | at most 4% of a level's instances | n/a | slice 238 of 23,532 (1.0%, sign-off frozen); top 2 of 25,675 (0.008%, build 1) | 2 and 1 |
+| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 2 and 1, sign-off goals |
+| slice utilization | 53% routed | 52.90% (sign-off), 53.21% (`make targets`, build 1) | the same | 2 and 1 |
+| SLVT share | at most 32% per level and in all | slice 9.90%, top 2.81%, 8.40% in all | slice 10.73%, top 2.82% | 1, `make targets`, `make targets-eco` |
+| channels between slices | at most 12 um | 10.01 um | frozen | 1, `make targets` |
+| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 345.6 ps, skew 77.2 ps at SS (pass); port register skew 22.3 ps (pass); clock pin slew 78.3 ps at TT on 45 stamp flops (missed); the flow at this commit, in a trial of the slice alone: insertion 329.9 ps, skew 60.7 ps, clock pin slew 54.3 ps (pass) | frozen; the same 78.3 ps (missed) | 2 and trial 4, `make -C flow check-clock-amq_slice`, sign-off clocks |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 563.3 ps, skew 74.1 ps at SS (pass); top clock pin slew at most 50.2 ps at TT (pass); port register skew 29.0 ps (pass) | insertion 564.3 ps, skew 74.0 ps (pass); clock pin slew passes | 1, `make flat`, `make clock-check`, sign-off clocks |
+| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 2 (slice), 1 (top), sign-off electrical |
+| static IR drop | 3% per rail (0.6% slice, 2.4% top) | slice 0.24%; both levels added VDD 1.64%, VSS 1.69% (build 1) | slice 0.25%; both levels added VDD 1.68%, VSS 1.75% (build 1) | sign-off ir, `make targets` |
+| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 2 (slice), 1 (top), sign-off |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels; build 1's ECO top carries the base slice's abstract (sign-off macros fails; the flow now starts the ECO top on the ECO slice's abstract) | 2 (slice), 1 (top), `make views` |
+| bench, coverage, mutants | sign-off bars | all runs pass; mutants 90% (slice) and 96.7% (top) in the builds; with the bench at this commit 100% and 96.7% (control 90% and 100%) | the same | builds 2 and 1; `--only bench,coverage,mutants` at commit `7fd7828` |
+| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187); the scan pin proof passes at the slice and failed at the top on `scan_out[17]`, whose path shared a net with a functional load (missed in build 1; the flow's fix passed on a copy of that top) | n/a (the ECO changes no flop) | 1, `make scan-check` |
 
 ## What is closed and what is open
 
@@ -105,10 +109,10 @@ Closed: the specification, the models, the RTL of both levels (frozen at
 and modes, the flow of both levels to GDS and views, the outline goals of
 both levels, the top's supply drop (record "Top IR drop"), the repair on
 extracted parasitics after routing at both levels (record "Top repair after
-routing"), the ECO flow (record "Timing ECO, round 1"), and one `make
-signoff` from a clean clone through every step (record "Clean build"). The
-top meets setup, hold, slew, its clock tree targets and the skew across the
-hierarchy in both revisions. Also closed: the integration notes
+routing"), the ECO flow (record "Timing ECO, round 1"). The slice meets
+setup, hold and slew in both revisions (clean build 2), and the top meets
+setup, hold, slew, its clock tree targets and the skew across the hierarchy
+in both revisions (clean build 1). Also closed: the integration notes
 (doc/integration.rst) and the project's own checks (scan shift and the scan
 pin proof, the four-state reset check, the latency harness and its wait
 accounting, the clock tree check, flat timing, the target checks, the ECO
@@ -116,28 +120,26 @@ change count), each seen to fail on a bad input.
 
 Open, each with its figure and attempts in `signoff/pending`:
 
-* slice: setup -4.2 ps at SS on the synchronous reset into the stamp clock
-  counter; slew on three pins of one detoured net; clock pin slew 79.7 ps at
-  TT on the segment stamps' gated flops (three attempts each). Their cause
-  is now known: one patch of the channel between the SRAM columns, filled to
-  91% of its cell area by the tree under the 64 stamp clock gates, round
-  which the global router takes nets 60 um and more out of their way (record
-  "Slice stamp clocks"). The fourth attempt, now in the flow, passed slack
-  and slew in a trial of the slice alone and left the clock pin slew at
-  78.3 ps; it awaits a clean build of both levels;
-* across the hierarchy: flat setup -4.1 ps (base) and -5.1 ps (ECO) on the
-  slices' SRAM write data, through that detoured net;
-* top: the levels check, which needs a signed-off slice; the top's scan pin
-  proof (a repair buffer shares `scan_out[17]`'s path with a functional
-  load; every chain still shifts correctly);
-* ECO: the ECO slice misses setup by 5.1 ps and slew on one pin, and carries
-  the base's clock pin slew; the ECO top's database carries the base slice's
-  abstract, which differs from the ECO slice's on the extent of one
-  obstruction per layer (sign-off macros); the levels check;
+* slice: clock pin slew 78.3 ps at TT on 45 segment stamp flops (limit 60),
+  in both revisions. Each stamp gate drives its 17 flops over 55 to 63 um of
+  the channel between the SRAM columns (record "Slice stamp clocks").
+  The flow at this commit clones each stamp gate (trial 4): in a trial of
+  the slice alone the clock pin slew is 54.3 ps and sign-off passes every
+  other check; it awaits a clean build of both levels, and so does the top's
+  levels check;
+* the top's levels check in both revisions, which needs a signed-off slice;
+* across the hierarchy: flat setup -4.1 ps (base) and -5.1 ps (ECO) in clean
+  build 1, through a detoured net that clean build 2's slice no longer has;
+  not run on clean build 2;
+* the top's scan pin proof and the ECO top's slice abstract: fixed in the
+  flow and shown on copies of clean build 1's databases, not yet in a build;
 * latency under load (the 8-cycle bound holds only under the condition in the
-  interface specification).
+  interface specification);
+* one `make signoff` that runs through every step: clean build 2 stopped at
+  the top (out of memory, then out of time), and clean build 1 ran in two
+  parts.
 
-Surviving mutants: the clean build's sign-off runs left 3 of 30 "all" and 5
+Surviving mutants: the clean builds' sign-off runs left 3 of 30 "all" and 5
 of 20 control mutants alive in the slice and 1 of 30 in the top. The bench
 now has `+test=segments` and a stronger pick-order check (record "Surviving
 mutants"); with it, `signoff run ... --only bench,coverage,mutants` gives
@@ -155,9 +157,10 @@ stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
 its pins in the north-west corner, not inside the 12 um west strip; the
-clean build ran in two parts, resumed by content, not as one uninterrupted
-`make signoff` (its part two took 2 h 9 min for the top, the ECO top and
-every check; the slice's part took 84 min in the first).
+slice's clock tree stage now takes about 1.5 hours, most of it in the search
+for each SRAM's clock feed, which times every candidate net with a full
+parasitic estimate; a top detailed route (about 20 GB) beside other large
+runs exceeds the machine's 48 GB.
 
 ## Using it
 
@@ -165,6 +168,7 @@ every check; the slice's part took 84 min in the first).
 |---|---|
 | `.ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | bench, coverage and mutants at both levels, the latency harness, the four-state reset check, the slice flow through global placement with its floorplan and constraint checks, and `signoff run --early` at both levels |
+| `make long-bench` | bench runs too long for the sign-off bench's budget of a run: the 131,521-cycle age counter wrap (about a minute with its build; outside CI) |
 | `make model` | the Murphi models and the transaction model (outside CI, about 5 minutes) |
 | `make place` | both levels from RTL to placement, the top against views of the placed slice |
 | `make scan-check`, `make x-check` | scan shift through every chain and the scan pin proof (final databases by default); unknowns after reset |
