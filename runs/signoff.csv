@@ -31,18 +31,18 @@ amq_eco,timed_endpoints,23673
 amq_eco,wire_length_um,339235
 amq_slice,bench_cycles,7146
 amq_slice,bench_msgs_per_cycle,3.87
-amq_slice,cell_area_um2,3864.75
+amq_slice,cell_area_um2,3919.54
 amq_slice,core_area_um2,12718.1
 amq_slice,die_area_um2,13265.8
 amq_slice,excepted_endpoints,0
 amq_slice,exceptions,4
-amq_slice,hold_slack_ns,0.007037
+amq_slice,hold_slack_ns,0.006085
 amq_slice,period_ns,0.9259
-amq_slice,power_mw,28.5947
-amq_slice,setup_slack_ns,0.035673
+amq_slice,power_mw,29.1998
+amq_slice,setup_slack_ns,0.031801
 amq_slice,synth_cells,20259
-amq_slice,timed_endpoints,21106
-amq_slice,wire_length_um,262911
+amq_slice,timed_endpoints,21234
+amq_slice,wire_length_um,264821
 amq_slice_eco,bench_cycles,7146
 amq_slice_eco,bench_msgs_per_cycle,3.87
 amq_slice_eco,cell_area_um2,3864.75

@@ -173,6 +173,9 @@ clone, with the clock row taken out of its pending; excerpt
 them clocks, slack, electrical, equiv, lvs, drc, routing, ir and mutants;
 the one failure is record, whose power figure (29.2 mW) lies 2.1% above
 clean build 2's. The own clock tree check is within its targets at every
-corner. The change is kept in the flow. Not run on the trial: the top, flat
-timing and the scan check, which need a top built on this slice; the ECO
-slice on this base is in record "Clean build, second run" if it ran.
+corner. Its run with ``--record`` in the trial clone then gave SIGNOFF PASS
+amq_slice, 27 checks pass (excerpt
+``runs/excerpts/amq_slice_clone_trial_record.txt``), and its figures are the
+slice's row of ``runs/signoff.csv``. The change is kept in the flow. Not run
+on the trial: the top, flat timing and the scan check, which need a top
+built on this slice, and the ECO slice's sign-off on this base.

@@ -21,7 +21,9 @@ the south edge.
 
 ## Status
 
-Release 1.0 is not signed off, and no level gives SIGNOFF PASS. The figures
+Release 1.0 is not signed off. The one SIGNOFF PASS so far is the slice of
+the flow at this commit, in a trial of the slice alone (below); no clean
+build has given SIGNOFF PASS at any level. The figures
 come from two clean builds, each `make signoff` from a clean clone with an
 empty `build/` and an empty HOME, on 8 threads; every figure below names its
 build.
@@ -44,7 +46,9 @@ from clean build 2's placement as a trial of the slice alone, that slice
 passes every check of sign-off but record (27 pass; its power, 29.2 mW, is
 2.1% above clean build 2's figure): clock pin slew 54.3 ps at TT, setup
 +31.8 ps, hold +6.1 ps, and the own clock tree check within its targets at
-every corner. The top, the ECO and the checks across both
+every corner. Its run with `--record` gives **SIGNOFF PASS amq_slice**, 27
+checks pass (runs/excerpts/amq_slice_clone_trial_record.txt), and
+`runs/signoff.csv` holds that run's slice figures. The top, the ECO and the checks across both
 levels have not been built on it, and no clean build of this commit has run.
 Because the flow's slice meets the clock pin slew, `signoff/pending` at this
 commit has no clock row for either slice configuration; clean build 2's
