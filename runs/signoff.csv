@@ -45,15 +45,15 @@ amq_slice,timed_endpoints,21234
 amq_slice,wire_length_um,264821
 amq_slice_eco,bench_cycles,7146
 amq_slice_eco,bench_msgs_per_cycle,3.87
-amq_slice_eco,cell_area_um2,3864.75
+amq_slice_eco,cell_area_um2,3919.54
 amq_slice_eco,core_area_um2,12718.1
 amq_slice_eco,die_area_um2,13265.8
 amq_slice_eco,excepted_endpoints,0
 amq_slice_eco,exceptions,4
-amq_slice_eco,hold_slack_ns,0.007273
+amq_slice_eco,hold_slack_ns,0.005989
 amq_slice_eco,period_ns,0.8889
-amq_slice_eco,power_mw,29.458
-amq_slice_eco,setup_slack_ns,0.021992
+amq_slice_eco,power_mw,30.0913
+amq_slice_eco,setup_slack_ns,0.013966
 amq_slice_eco,synth_cells,20259
-amq_slice_eco,timed_endpoints,21106
-amq_slice_eco,wire_length_um,262951
+amq_slice_eco,timed_endpoints,21234
+amq_slice_eco,wire_length_um,264959

@@ -176,6 +176,10 @@ clean build 2's. The own clock tree check is within its targets at every
 corner. Its run with ``--record`` in the trial clone then gave SIGNOFF PASS
 amq_slice, 27 checks pass (excerpt
 ``runs/excerpts/amq_slice_clone_trial_record.txt``), and its figures are the
-slice's row of ``runs/signoff.csv``. The change is kept in the flow. Not run
-on the trial: the top, flat timing and the scan check, which need a top
-built on this slice, and the ECO slice's sign-off on this base.
+slice's row of ``runs/signoff.csv``. The ECO round on this base (``make -C
+eco slice`` in the trial clone) resized 240 cells (1.0%) and routed 709 nets
+again; its run with ``--record`` gave SIGNOFF PASS amq_slice_eco, 28 checks
+pass, setup +14.0 ps at 888.9 ps, hold +6.0 ps, clock pin slew 54.5 ps
+(excerpt ``runs/excerpts/amq_slice_eco_clone_trial_record.txt``). The change
+is kept in the flow. Not run on the trial: the top, flat timing and the scan
+check, which need a top built on this slice.

@@ -21,9 +21,9 @@ the south edge.
 
 ## Status
 
-Release 1.0 is not signed off. The one SIGNOFF PASS so far is the slice of
-the flow at this commit, in a trial of the slice alone (below); no clean
-build has given SIGNOFF PASS at any level. The figures
+Release 1.0 is not signed off. The SIGNOFF PASS verdicts so far are the
+slice and the ECO slice of the flow at this commit, in a trial of the slice
+alone (below); no clean build has given SIGNOFF PASS at any level. The figures
 come from two clean builds, each `make signoff` from a clean clone with an
 empty `build/` and an empty HOME, on 8 threads; every figure below names its
 build.
@@ -47,8 +47,12 @@ passes every check of sign-off but record (27 pass; its power, 29.2 mW, is
 2.1% above clean build 2's figure): clock pin slew 54.3 ps at TT, setup
 +31.8 ps, hold +6.1 ps, and the own clock tree check within its targets at
 every corner. Its run with `--record` gives **SIGNOFF PASS amq_slice**, 27
-checks pass (runs/excerpts/amq_slice_clone_trial_record.txt), and
-`runs/signoff.csv` holds that run's slice figures. The top, the ECO and the checks across both
+checks pass (runs/excerpts/amq_slice_clone_trial_record.txt). The ECO round
+on that slice resized 240 cells (1.0%) and its run with `--record` gives
+**SIGNOFF PASS amq_slice_eco**, 28 checks pass (setup +14.0 ps at 888.9 ps,
+hold +6.0 ps, clock pin slew 54.5 ps;
+runs/excerpts/amq_slice_eco_clone_trial_record.txt). `runs/signoff.csv`
+holds both runs' slice figures. The top, the ECO top and the checks across both
 levels have not been built on it, and no clean build of this commit has run.
 Because the flow's slice meets the clock pin slew, `signoff/pending` at this
 commit has no clock row for either slice configuration; clean build 2's
@@ -77,6 +81,9 @@ scan-check` failed on the top's scan pin proof, `make flat` and `make
 flat-eco` on the slices' SRAM write data (through a net that clean build 2's
 slice no longer detours). The scan pin fix was shown on clean build 1's top
 (record "Scan-out paths and the ECO top's abstract"), not yet in a build.
+
+CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+`77e4ee7` in 27 min 51 s, with trial runs sharing the machine.
 
 ## Targets and results
 
