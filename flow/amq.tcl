@@ -107,6 +107,12 @@ set clock_route_correction(north) -12
 set clock_route_correction(south) 18
 set clock_route_correction(west) 18
 
+# After routing, a register group behind a delay chain whose mean arrival (slow corner, extracted)
+# lies more than this (ps) from the median of the top's clk registers gets whole stages taken out
+# of its chain or added (flow/clock_rebalance.tcl). Sign-off's port register skew allows 5% of the
+# period (46.3 ps) from the mean; a stage is about 19.5 ps routed.
+set clock_rebalance_window 20
+
 # tree nets wider than this (um, width plus height) above the leaves are routed with double spacing
 set clock_ndr_span 20.0
 

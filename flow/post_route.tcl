@@ -106,6 +106,20 @@ foreach net [$block getNets] {
 # global route first gives it routes to mark.
 global_route -congestion_iterations 30 -allow_congestion
 
+# The top's register groups behind delay chains, balanced again on the extracted parasitics
+# (flow/clock_rebalance.tcl). Not in an ECO round, which may only resize clock buffers.
+if {[info exists clock_rebalance_window] && ![info exists eco_round]} {
+  source flow/clock_rebalance.tcl
+  set rebalanced [rebalance_leaves]
+  set slow_clock_nets [dict filter $slow_clock_nets script {name net} { expr {[$block findNet $name] ne "NULL"} }]
+  if {[llength $rebalanced]} {
+    estimate_parasitics -placement
+    set kept_spef $build/${result}_rebalanced.spef
+    puts "clock rebalance: [spef_without $spef $kept_spef $rebalanced] changed nets keep their estimate"
+    foreach corner $corners { read_spef -corner $corner $kept_spef }
+  }
+}
+
 set test_ports {}
 foreach port [list $scan_en_port test_mode] {
   set bterm [$block findBTerm $port]

@@ -65,6 +65,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build 2`_ ECO          slice  ECO, filled     +22.0     0         +7.3    0         0       3,864.7    52.90%
 `slice stamp clocks`_ 4       slice  global route    +32.7     0         +7.8    0         n/a     not read   not read
 `slice stamp clocks`_ 4       slice  routed, filled  +31.8     0         +6.1    0         0       3,919.5    53.33%
+`clean build 3`_              slice  routed, filled  +31.8     0         +6.1    0         0       3,919.5    53.33%
+`clean build 3`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
+`top port skew`_ trial top    top    routed, filled  +8.3      0         +4.1    0         0       3,784.3    not read
+`top port skew`_ fix          top    routed, filled  +16.6     0         +5.0    0         0       3,781.5    not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -171,6 +175,8 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _top post-route: top_post_route.rst
 .. _clean build: clean_build.rst
 .. _clean build 2: clean_build_2.rst
+.. _clean build 3: clean_build_3.rst
+.. _top port skew: top_port_skew.rst
 .. _slice stamp clocks: slice_stamp_clocks.rst
 .. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst
 .. _surviving mutants: surviving_mutants.rst

@@ -1,19 +1,19 @@
 name,figure,value
 amq,bench_cycles,7146
 amq,bench_msgs_per_cycle,3.87
-amq,cell_area_um2,3711.48
+amq,cell_area_um2,3781.48
 amq,core_area_um2,88306.7
 amq,die_area_um2,90584.1
 amq,excepted_endpoints,2972
 amq,exceptions,14
-amq,hold_slack_ns,0.002238
+amq,hold_slack_ns,0.005044
 amq,max_delays_ns,10.9259
 amq,period_ns,0.9259
-amq,power_mw,159.91
-amq,setup_slack_ns,0.029316
+amq,power_mw,164.231
+amq,setup_slack_ns,0.016617
 amq,synth_cells,18701
 amq,timed_endpoints,23673
-amq,wire_length_um,339247
+amq,wire_length_um,342202
 amq_eco,bench_cycles,7146
 amq_eco,bench_msgs_per_cycle,3.87
 amq_eco,cell_area_um2,3711.48

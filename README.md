@@ -11,91 +11,63 @@ built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
 
 ![amq routed](runs/amq_routed_small.png) ![amq_slice routed](runs/amq_slice_routed_small.png)
 
-The routed top of clean build 1 (record "Clean build" in
+The routed top of the trial of record "Top port register skew" (in
 [runs/](runs/runs.rst)): four slices in a row, staging register files in the
 north band, ingress and broadcast registers and the clock trunk in the south
 band, the AHB-Lite pins on the west edge beside the north band. Beside it,
-the routed slice of clean build 2 (record "Clean build, second run") in the
-53% outline: four SRAMs in two columns in the north half, ingress pins on
-the south edge.
+the routed slice in the 53% outline (trial 4 of record "Slice stamp clocks",
+the same database as clean build 3's): four SRAMs in two columns in the
+north half, ingress pins on the south edge.
 
 ## Status
 
-Release 1.0 is not signed off. The SIGNOFF PASS verdicts so far are the
-slice and the ECO slice of the flow at this commit, in a trial of the slice
-alone (below); no clean build has given SIGNOFF PASS at any level. The figures
-come from two clean builds, each `make signoff` from a clean clone with an
-empty `build/` and an empty HOME, on 8 threads; every figure below names its
-build.
+Release 1.0 is not signed off: no single `make signoff` has yet run through
+every step to SIGNOFF PASS at all four configurations. Every figure below
+names the build or trial that made it.
 
-* **Clean build 2**, commit `1459ee1` (record "Clean build, second run"):
-  the slice and the ECO slice, built to GDS and views and signed off. The
-  top's detailed route in that run was killed by the out-of-memory killer
-  while a trial and two sign-off runs shared the machine, was resumed, and
-  was stopped unfinished at the end of the working session. This build has
-  no top, no ECO top and none of the own checks that read them.
-* **Clean build 1**, commit `e336a63`'s flow (record "Clean build"): the top
-  and the ECO top, and the checks across both levels. They were built on
-  that build's slice, whose stamp clock tree was changed since (record
-  "Slice stamp clocks", trial 3).
+* **Clean build 3**, `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` from a
+  clean clone of commit `70e667c` with an empty `build/` and an empty HOME
+  (record "Clean build, third run"): **SIGNOFF PASS amq_slice** (28 checks)
+  and **SIGNOFF PASS amq_slice_eco** (29 checks) inside `make signoff`, and
+  both again with `--release` (runs/release.rst). The slice took 3 h 54 min,
+  2 h 27 min of it in the clock tree stage. The top of that commit fails
+  sign-off's port register skew (below), so the build's top was stopped in
+  its detailed route to give the machine to the trial of the fix; the top,
+  the ECO top and the checks that read them did not run in this build.
+* **Trial of the top**, record "Top port register skew": the top of commit
+  `70e667c` on clean build 3's slice ended SIGNOFF FAIL on clocks
+  (`port_skew` 57.1 ps at SS, limit 46.3 ps: one ingress lane's leaf 62 ps
+  after the median register, behind nine delay stages). The flow at this
+  commit balances the top's delay chains again on extracted parasitics in the
+  post-route stage (`flow/clock_rebalance.tcl`). Taken through this commit's
+  post-route stage from that top's detailed route, the top gives **SIGNOFF
+  PASS amq** with `--record`, 28 checks pass (setup +16.6 ps, hold +5.0 ps,
+  clocks and levels among them); its own clock tree check, flat timing and
+  the scan check pass. `runs/signoff.csv` holds its figures.
+* The ECO top on that trial top: see "What is closed and what is open".
 
-**The flow at this commit is not clean build 2's flow.** It adds trial 4 of
-record "Slice stamp clocks": each segment stamp's clock gate is cloned, and
-the gate and its clone each drive about half of the stamp's 17 flops. Built
-from clean build 2's placement as a trial of the slice alone, that slice
-passes every check of sign-off but record (27 pass; its power, 29.2 mW, is
-2.1% above clean build 2's figure): clock pin slew 54.3 ps at TT, setup
-+31.8 ps, hold +6.1 ps, and the own clock tree check within its targets at
-every corner. Its run with `--record` gives **SIGNOFF PASS amq_slice**, 27
-checks pass (runs/excerpts/amq_slice_clone_trial_record.txt). The ECO round
-on that slice resized 240 cells (1.0%) and its run with `--record` gives
-**SIGNOFF PASS amq_slice_eco**, 28 checks pass (setup +14.0 ps at 888.9 ps,
-hold +6.0 ps, clock pin slew 54.5 ps;
-runs/excerpts/amq_slice_eco_clone_trial_record.txt). `runs/signoff.csv`
-holds both runs' slice figures. The top, the ECO top and the checks across both
-levels have not been built on it, and no clean build of this commit has run.
-Because the flow's slice meets the clock pin slew, `signoff/pending` at this
-commit has no clock row for either slice configuration; clean build 2's
-databases still miss it (table below).
-
-| configuration | build | verdict (`signoff run ... --record`) | open |
+| configuration | build | verdict | open |
 |---|---|---|---|
-| `amq_slice` (base, 925.9 ps) | 2 | SIGNOFF OPEN, 26 checks pass (slack, electrical, routing, drc, lvs, equiv, ir, die area among them) | clocks |
-| `amq_slice_eco` (888.9 ps) | 2 | SIGNOFF OPEN, 27 checks pass (slack, electrical, frozen, equiv among them) | clocks |
-| `amq` (base) | 1 | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, routing, lvs, drc, ir, macros among them) | levels |
-| `amq_eco` | 1 | SIGNOFF OPEN, 27 checks pass (slack, clocks, electrical, frozen, equiv, routing, lvs, drc, ir among them) | macros, levels |
-
-Inside `make signoff` of clean build 2 the two slice runs ended SIGNOFF
-FAIL, on the record of clean build 1's figures and, for the ECO slice, on
-two pending rows that had nothing left under them (slack and slew now pass);
-both were recorded again and the rows removed. The verdicts above are those
-of the record runs on the same databases. Release runs (`--release`, nothing
-may be open) are in runs/release.rst: both slice configurations of clean build 2 FAIL on clocks alone; the top and the ECO
-top of clean build 1 FAIL on levels, and on macros for the ECO top.
-
-Own checks: in clean build 2, `make x-check` and the latency harness pass,
-and the slice's clock tree check is within its insertion and skew targets at
-every corner but misses clock pin slew at TT (the same 45 pins). In clean
-build 1, `make targets`, `make targets-eco` and `make eco-count` pass; `make
-scan-check` failed on the top's scan pin proof, `make flat` and `make
-flat-eco` on the slices' SRAM write data (through a net that clean build 2's
-slice no longer detours). The scan pin fix was shown on clean build 1's top
-(record "Scan-out paths and the ECO top's abstract"), not yet in a build.
+| `amq_slice` (base, 925.9 ps) | clean build 3 | SIGNOFF PASS, 28 checks; `--release` PASS | none |
+| `amq_slice_eco` (888.9 ps) | clean build 3 | SIGNOFF PASS, 29 checks; `--release` PASS | none |
+| `amq` (base) | trial of this commit's flow on clean build 3's slice | SIGNOFF PASS with `--record`, 28 checks | none in the trial; no clean build yet |
+| `amq_eco` | clean build 1 | SIGNOFF OPEN, 27 checks pass | macros, levels (both fixed in the flow since) |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-`77e4ee7` in 27 min 51 s, with trial runs sharing the machine.
+`70e667c` in 23 min 5 s.
 
 ## Targets and results
 
 Base is the 1.08 GHz build (925.9 ps), ECO its 1.125 GHz timing ECO (888.9
 ps, record "Timing ECO, round 1"). The build column says which clean build a
-figure comes from (see Status).
+figure comes from (see Status); "trial" is the top of this commit's flow on
+clean build 3's slice (record "Top port register skew").
 
 | target | specification | base, 925.9 ps | ECO, 888.9 ps | build, run |
 |---|---|---|---|---|
-| slice setup and hold | slack at least 0 at every corner, both modes | setup +35.7 ps at SS, hold +7.0 ps at FF (pass) | setup +22.0 ps at SS, hold +7.3 ps (pass) | 2, sign-off slack |
-| top setup and hold | the same | setup +29.3 ps at SS, hold +2.2 ps (pass) | setup +27.5 ps at SS, hold +0.05 ps (pass) | 1, sign-off slack |
-| flat timing across both levels | the same, every corner and mode | setup -4.1 ps at SS on the write data of one SRAM in each slice (missed, through the detoured net of build 1's slice); hold +11.1, +6.1 and +11.8 ps at SS, FF and TT (pass) | setup -5.1 ps at SS (missed); hold +11.0, +4.7 and +9.5 ps (pass) | 1, `make flat`, `make flat-eco` |
+| slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 3, sign-off slack |
+| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +27.5 ps at SS, hold +0.05 ps (pass) | trial (base), 1 (ECO), sign-off slack |
+| flat timing across both levels | the same, every corner and mode | func: setup +25.6 ps at SS, hold +14.4 ps at SS and +5.0 ps at FF (pass); see record "Top port register skew" for the rest | setup -5.1 ps at SS (missed, build 1); hold +11.0, +4.7 and +9.5 ps (pass) | trial (base), 1 (ECO), `make flat`, `make flat-eco` |
 | throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 2, sign-off bench; `make model` |
 | ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 2, runs/latency_under_load.rst |
 | slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 2 and 1, sign-off size |
@@ -104,14 +76,14 @@ figure comes from (see Status).
 | slice utilization | 53% routed | 52.90% (sign-off), 53.21% (`make targets`, build 1) | the same | 2 and 1 |
 | SLVT share | at most 32% per level and in all | slice 9.90%, top 2.81%, 8.40% in all | slice 10.73%, top 2.82% | 1, `make targets`, `make targets-eco` |
 | channels between slices | at most 12 um | 10.01 um | frozen | 1, `make targets` |
-| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 345.6 ps, skew 77.2 ps at SS (pass); port register skew 22.3 ps (pass); clock pin slew 78.3 ps at TT on 45 stamp flops (missed); the flow at this commit, in a trial of the slice alone: insertion 329.9 ps, skew 60.7 ps, clock pin slew 54.3 ps (pass) | frozen; the same 78.3 ps (missed) | 2 and trial 4, `make -C flow check-clock-amq_slice`, sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 563.3 ps, skew 74.1 ps at SS (pass); top clock pin slew at most 50.2 ps at TT (pass); port register skew 29.0 ps (pass) | insertion 564.3 ps, skew 74.0 ps (pass); clock pin slew passes | 1, `make flat`, `make clock-check`, sign-off clocks |
+| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass; trial 4 of record "Slice stamp clocks", the same database as clean build 3's) | frozen; sign-off clocks pass | 3, `make -C flow check-clock-amq_slice`, sign-off clocks |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included (trial); clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 564.3 ps, skew 74.0 ps (pass) | trial (base), 1 (ECO), `make flat`, `make clock-check`, sign-off clocks |
 | slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 2 (slice), 1 (top), sign-off electrical |
 | static IR drop | 3% per rail (0.6% slice, 2.4% top) | slice 0.24%; both levels added VDD 1.64%, VSS 1.69% (build 1) | slice 0.25%; both levels added VDD 1.68%, VSS 1.75% (build 1) | sign-off ir, `make targets` |
 | routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 2 (slice), 1 (top), sign-off |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels; build 1's ECO top carries the base slice's abstract (sign-off macros fails; the flow now starts the ECO top on the ECO slice's abstract) | 2 (slice), 1 (top), `make views` |
 | bench, coverage, mutants | sign-off bars | all runs pass; mutants 90% (slice) and 96.7% (top) in the builds; with the bench at this commit 100% and 96.7% (control 90% and 100%) | the same | builds 2 and 1; `--only bench,coverage,mutants` at commit `7fd7828` |
-| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187); the scan pin proof passes at the slice and failed at the top on `scan_out[17]`, whose path shared a net with a functional load (missed in build 1; the flow's fix passed on a copy of that top) | n/a (the ECO changes no flop) | 1, `make scan-check` |
+| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | trial, `make scan-check` |
 
 ## What is closed and what is open
 
@@ -120,35 +92,30 @@ Closed: the specification, the models, the RTL of both levels (frozen at
 and modes, the flow of both levels to GDS and views, the outline goals of
 both levels, the top's supply drop (record "Top IR drop"), the repair on
 extracted parasitics after routing at both levels (record "Top repair after
-routing"), the ECO flow (record "Timing ECO, round 1"). The slice meets
-setup, hold and slew in both revisions (clean build 2), and the top meets
-setup, hold, slew, its clock tree targets and the skew across the hierarchy
-in both revisions (clean build 1). Also closed: the integration notes
-(doc/integration.rst) and the project's own checks (scan shift and the scan
-pin proof, the four-state reset check, the latency harness and its wait
-accounting, the clock tree check, flat timing, the target checks, the ECO
-change count), each seen to fail on a bad input.
+routing"), the ECO flow (record "Timing ECO, round 1"). The slice and the ECO
+slice are signed off from a clean checkout (clean build 3, with `--release`
+too). Also closed: the integration notes (doc/integration.rst) and the
+project's own checks (scan shift and the scan pin proof, the four-state reset
+check, the latency harness and its wait accounting, the clock tree check,
+flat timing, the target checks, the ECO change count), each seen to fail on a
+bad input.
 
-Open, each with its figure and attempts in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where sign-off or an own
+check still misses:
 
-* slice: clock pin slew 78.3 ps at TT on 45 segment stamp flops (limit 60),
-  in both revisions. Each stamp gate drives its 17 flops over 55 to 63 um of
-  the channel between the SRAM columns (record "Slice stamp clocks").
-  The flow at this commit clones each stamp gate (trial 4): in a trial of
-  the slice alone the clock pin slew is 54.3 ps and sign-off passes every
-  other check; it awaits a clean build of both levels, and so does the top's
-  levels check;
-* the top's levels check in both revisions, which needs a signed-off slice;
-* across the hierarchy: flat setup -4.1 ps (base) and -5.1 ps (ECO) in clean
-  build 1, through a detoured net that clean build 2's slice no longer has;
-  not run on clean build 2;
-* the top's scan pin proof and the ECO top's slice abstract: fixed in the
-  flow and shown on copies of clean build 1's databases, not yet in a build;
+* the top in a clean build: the flow at this commit signs the top off in a
+  trial on clean build 3's slice (record "Top port register skew"), not yet
+  in a `make signoff` of this commit;
+* the ECO top on the flow at this commit: clean build 1's ECO top was OPEN on
+  macros and levels, both fixed in the flow since (the ECO slice's abstract,
+  and the signed-off ECO slice); flat timing at 888.9 ps was last run there
+  (setup -5.1 ps inside the slices of that build);
 * latency under load (the 8-cycle bound holds only under the condition in the
   interface specification);
-* one `make signoff` that runs through every step: clean build 2 stopped at
-  the top (out of memory, then out of time), and clean build 1 ran in two
-  parts.
+* one `make signoff` that runs through every step: clean build 3 signed off
+  both slice configurations and was stopped at the top (see Status), clean
+  build 2 stopped at the top (out of memory, then out of time), and clean
+  build 1 ran in two parts.
 
 Surviving mutants: the clean builds' sign-off runs left 3 of 30 "all" and 5
 of 20 control mutants alive in the slice and 1 of 30 in the top. The bench
@@ -168,10 +135,13 @@ stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
 its pins in the north-west corner, not inside the 12 um west strip; the
-slice's clock tree stage now takes about 1.5 hours, most of it in the search
+slice's clock tree stage takes 1.5 to 2.5 hours, most of it in the search
 for each SRAM's clock feed, which times every candidate net with a full
-parasitic estimate; a top detailed route (about 20 GB) beside other large
-runs exceeds the machine's 48 GB.
+parasitic estimate, so that a `make signoff` takes about 6 hours; a top
+detailed route (about 20 GB) beside other large runs exceeds the machine's
+48 GB; the top's tree stage still aims its delay chains on placement
+estimates, and the post-route stage corrects what routing moved by more than
+20 ps (record "Top port register skew").
 
 ## Using it
 
