@@ -52,9 +52,23 @@ Runs in the clone afterwards
 ----------------------------
 
 - ``signoff run signoff/amq_slice.toml --release`` and the same for
-  ``amq_slice_eco``, each with its own ``--out``: see runs/release.rst.
-- ``make -C flow check-clock-amq_slice``: the slice's own clock tree check at
-  the three corners (below).
+  ``amq_slice_eco``, each with its own ``--out``: **SIGNOFF PASS
+  amq_slice**, 28 checks pass, and **SIGNOFF PASS amq_slice_eco**, 29 checks
+  pass (runs/release.rst).
+- ``make -C flow check-clock-amq_slice``: the slice's own clock tree check,
+  within targets at every corner:
+
+  =======  ================  ==========  =================
+  corner   insertion max     skew        clock pin slew
+  =======  ================  ==========  =================
+  SS       329.9 ps (350)    60.7 ps     64.5 ps (judged
+                                         at TT only)
+  FF       188.1 ps          32.5 ps     50.3 ps
+  TT       238.7 ps          42.5 ps     54.3 ps (60)
+  =======  ================  ==========  =================
+- ``tests/eco_count/run`` on the ECO slice's sign-off report: 240 cells
+  changed, 1.009% (limit 4%, 951 cells), 709 nets routed again: ECO COUNT
+  PASS.
 
 The slice's figures, from ``make signoff``'s own sign-off runs:
 

@@ -94,6 +94,25 @@ The project's own checks on the same databases, in the trial clone:
   both levels shifts its full length, and the scan pin proof holds at both
   levels (the top's scan-out paths each loaded by the path alone).
 
+Flat timing across the hierarchy (``tests/flat/run``; setup and hold worst
+slack, clk insertion and skew over both levels' sinks, 24,383 of them):
+
+=====  =======  =========  ========  ===============  =========  ======
+mode   corner   setup      hold      insertion (ps)   skew (ps)  result
+=====  =======  =========  ========  ===============  =========  ======
+func   slow     +25.6 ps   +14.4 ps  544.8            65.3       PASS
+func   fast     +212.1 ps  +5.0 ps   351.9            38.1       PASS
+func   typical  +148.1 ps  +9.7 ps   422.1            47.1       PASS
+shift  slow     +4562.6    +14.4 ps  544.8            65.3       PASS
+shift  fast     +4749.1    +5.0 ps   351.9            38.1       PASS
+shift  typical  +4685.2    +9.7 ps   422.1            47.1       PASS
+=====  =======  =========  ========  ===============  =========  ======
+
+``tests/targets/run`` on the trial top and clean build 3's slice: TARGETS
+PASS; SLVT 10.15% of the slice, 2.95% of the top, 8.58% in all; slice
+utilization 53.33%; channels 10.01 um; IR drop with both levels added 1.76%
+on VDD and 1.73% on VSS.
+
 This is a trial, not a clean build: the top was routed once by commit
 ``70e667c``'s flow and then taken through this commit's post-route stage by
 hand, in a clone whose slice is clean build 3's.
