@@ -222,45 +222,45 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - run record
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
-     - 563.3 ps at SS, 381.0 ps at FF, 446.4 ps at TT (base); 564.3 ps at SS
-       (ECO)
-     - "Clean build"
+     - 544.8 ps at SS, 351.9 ps at FF, 422.1 ps at TT (base)
+     - "Top port register skew"
    * - ``clk`` skew across the hierarchy
      - 100 ps
-     - 74.1 ps at SS, 62.9 ps at FF, 61.0 ps at TT (base); 74.0 ps at SS (ECO)
-     - "Clean build"
+     - 65.3 ps at SS, 38.1 ps at FF, 47.1 ps at TT (base)
+     - "Top port register skew"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
-     - 225.2 ps at SS as estimated by the tree stage; not measured separately
-       on the routed top
-     - "Top clock tree"
+     - 243.1 to 246.9 ps at SS over the four pins (routed, extracted): two
+       pins over the plan's share by up to 1.9 ps, inside the 595 ps total
+     - "Top port register skew" (views session's extraction)
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
-     - 345.6 ps latest at SS, skew 77.2 ps (slice clock tree check)
-     - "Clean build, second run"
+     - 329.9 ps latest at SS, skew 60.7 ps (slice clock tree check)
+     - "Clean build, third run"
    * - clock pin slew at TT
      - 60 ps
-     - slice 78.3 ps on 45 of 5,039 pins (segment stamp flops), missed; top
-       at most 50.2 ps, passes
-     - "Clean build, second run", "Clean build"
-   * - skew over the top's port registers at SS (sign-off)
+     - slice 54.3 ps; top 38.4 ps
+     - "Clean build, third run", "Top port register skew"
+   * - skew over the port registers at SS (sign-off)
      - 46.3 ps
-     - 29.0 ps at the top, 22.3 ps in the slice, both pass
-     - "Clean build", "Clean build, second run"
+     - passes at both levels (sign-off clocks)
+     - "Clean build, third run", "Top port register skew"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
-     - 235.0 and 18.1 ps at SS, 146.7 and 11.0 ps at FF, 177.5 and 13.1 ps at
-       TT (clean build)
-     - ``runs/excerpts/flat_and_targets.txt``
+     - 239.3 and 17.4 ps at SS, 149.4 and 10.4 ps at FF, 180.8 and 12.1 ps at
+       TT
+     - "Top port register skew"
 
-The slice's figures come from the second clean build (``make signoff`` from
-a clean clone of commit ``1459ee1``), whose slice drives each segment stamp's
-flops from its own clock gate; the figures across the hierarchy and the top's
-come from the first (commit ``e336a63``), whose slice still had a tree under
-the stamp gates, and were not measured again on the new slice. The clock pin
-slew at TT is missed in the slice and stays open (see Open items); at the
-top it passes, and flat skew and the port register skew pass. The top's flops are aimed band by band from
-the routed arrivals of the previous tree (run record "Top clock tree").
+The slice's figures come from the third clean build (``make signoff`` from a
+clean clone of commit ``70e667c``), whose slice clones each segment stamp's
+clock gate; the figures across the hierarchy and the top's come from a trial
+of the flow of the commit after it on that slice (the top was not built in
+that clean build). The ECO's figures across the hierarchy are those of the
+first clean build (564.3 ps insertion, 74.0 ps skew at SS). The top's flops
+are aimed band by band from the routed arrivals of an earlier tree (run
+record "Top clock tree"), and after routing the groups behind delay chains
+that came out more than 20 ps from the median register are moved by whole
+stages (run record "Top port register skew").
 
 Because the port budgets count from the mean arrival at the block's
 registers, that mean is the number to balance the tiles, the NIC and the
@@ -428,22 +428,15 @@ present where the SDC is read.
 Open items
 ----------
 
-Neither level is signed off. The open items, each with its figure, its
-attempts and what limits it, are the rows of ``signoff/pending``, and the
-README's table "Targets and results" gives the measured figures of the two
-clean builds. For the integrator the one that matters inside the slice is
-the clock pin slew at TT (78.3 ps against 60, on 45 of the segment stamps'
-flops, in both revisions); the flow now clones each stamp's clock gate, and
-a trial of the slice alone with it met the clock pin slew (54.3 ps) and
-every other sign-off check but record, with no clean build of both levels
-yet. The slice meets setup, hold and slew in both revisions in the second
-clean build. Flat timing across both levels was last run on the first clean
-build's slice, where it missed setup by 4.1 ps on one SRAM's write data in
-each slice, through a net that the second build's slice no longer detours;
-it has not been run on the new slice. The top meets setup, hold, slew and
-its clock targets in both revisions (first clean build). In that build the
-ECO top's database carried the base slice's abstract, and one scan-out path
-of the top shared a net with functional logic (its chain shifts correctly);
-the flow now starts the ECO top on the ECO slice's abstract and keeps the
-scan-out paths to themselves, and both fixes were shown on copies of those
-databases, not yet in a build.
+The slice and the ECO slice are signed off from a clean checkout (third
+clean build, also with ``--release``). The top is signed off only in a trial
+of the current flow on that slice (sign-off passes every check, and so do
+flat timing in both modes at every corner, the scan check and the clock tree
+check); no clean build has yet built and signed off the top of the current
+flow. The open items, each with its figure, its attempts and what limits it,
+are the rows of ``signoff/pending``, and the README's table "Targets and
+results" gives the measured figures with the build or trial of each. For the
+integrator: the loaded latency (mean E+9.8 under the workload) exceeds the
+8-cycle bound, which holds only under the condition in the interface
+specification; and the top pin to slice clock pin delay is up to 1.9 ps over
+the plan's 245 ps share on two slices, within the 595 ps total.

@@ -141,7 +141,10 @@ parasitic estimate, so that a `make signoff` takes about 6 hours; a top
 detailed route (about 20 GB) beside other large runs exceeds the machine's
 48 GB; the top's tree stage still aims its delay chains on placement
 estimates, and the post-route stage corrects what routing moved by more than
-20 ps (record "Top port register skew").
+20 ps (record "Top port register skew"); the routed trunk reaches two of
+the four slice clock pins up to 1.9 ps after the plan's 245 ps share at SS
+(243.1 to 246.9 ps in the trial), within the 595 ps of the whole insertion
+(544.8 ps flat).
 
 ## Using it
 
