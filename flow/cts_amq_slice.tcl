@@ -309,9 +309,16 @@ foreach entry $ram_buffers {
       if {abs($x - $buffer_x) + abs($y - $buffer_y) > $ram_reach} continue
       set driven [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
       if {$driven > $target - 25 || $driven < $target - 110} continue
+      # Only the two nets whose loads changed are estimated again, and every delay is
+      # recomputed: a full estimate here made this search most of the stage's time (2 h 27 min in
+      # clean build 3), and without the recomputation the timer kept stale delays (two of the
+      # four SRAMs took other feeds). With both, the stage's database came out byte for byte as
+      # with a full estimate per candidate, in 81 minutes on the same placement.
+      set previous [$input getNet]
       $input disconnect
       $input connect $net
-      estimate_parasitics -placement
+      foreach changed [list $previous $net] { est::estimate_parasitic_net [sta::find_net [$changed getName]] }
+      sta::delays_invalid
       dict set arrivals $net [get_property $pin arrival_max_rise]
     }
 

@@ -82,3 +82,21 @@ cell area                       3,919.5 um2                       3,919.5 um2
 die area                        13,266 um2                        frozen
 power (TT)                      29.2 mW                           30.1 mW
 ==============================  ================================  ================================
+
+The clock tree stage's time
+---------------------------
+
+Most of the slice's 3 h 54 min went to the clock tree stage (2 h 27 min,
+beside the morning's trial top), and most of that to the search for each
+SRAM's clock feed, which timed every candidate net of the register tree with
+a full parasitic estimate. The stage was run again by hand on this build's
+``3_place.odb`` in a scratch clone, with each candidate estimating only the
+two nets whose loads change (``est::estimate_parasitic_net``):
+
+- with that alone, 6 minutes, but two of the four SRAMs took other feeds
+  (297.0 and 299.8 ps against 305.7 and 305.3 ps): the timer had kept the
+  old delays; ``sta::arrivals_invalid`` after the estimates changed nothing;
+- with ``sta::delays_invalid`` after the estimates, 81 minutes beside other
+  runs, and ``4_1_cts.odb`` compares equal byte for byte with this build's.
+
+The flow's stage now does the second.

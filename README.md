@@ -135,9 +135,11 @@ stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
 its pins in the north-west corner, not inside the 12 um west strip; the
-slice's clock tree stage takes 1.5 to 2.5 hours, most of it in the search
-for each SRAM's clock feed, which times every candidate net with a full
-parasitic estimate, so that a `make signoff` takes about 6 hours; a top
+slice's clock tree stage took 2 h 27 min in clean build 3, most of it in
+the search for each SRAM's clock feed; that search now estimates only the two
+nets that each candidate changes, which gave the same database byte for byte
+in 81 minutes beside other runs (record "Clean build, third run"), and a
+`make signoff` still takes about 5 hours; a top
 detailed route (about 20 GB) beside other large runs exceeds the machine's
 48 GB; the top's tree stage still aims its delay chains on placement
 estimates, and the post-route stage corrects what routing moved by more than
