@@ -139,7 +139,7 @@ slice's clock tree stage took 2 h 27 min in clean build 3, most of it in
 the search for each SRAM's clock feed; that search now estimates only the two
 nets that each candidate changes, which gave the same database byte for byte
 in 81 minutes beside other runs (record "Clean build, third run"), and a
-`make signoff` still takes about 5 hours; a top
+`make signoff` still takes about 6 hours, more than a working session leaves after its start; a top
 detailed route (about 20 GB) beside other large runs exceeds the machine's
 48 GB; the top's tree stage still aims its delay chains on placement
 estimates, and the post-route stage corrects what routing moved by more than
