@@ -255,8 +255,8 @@ The slice's figures come from the third clean build (``make signoff`` from a
 clean clone of commit ``70e667c``), whose slice clones each segment stamp's
 clock gate; the figures across the hierarchy and the top's come from a trial
 of the flow of the commit after it on that slice (the top was not built in
-that clean build). The ECO's figures across the hierarchy are those of the
-first clean build (564.3 ps insertion, 74.0 ps skew at SS). The top's flops
+that clean build). At 888.9 ps the ECO top of that trial gives 545.1 ps of
+insertion and 63.7 ps of skew at SS (flat timing, ``make flat-eco``). The top's flops
 are aimed band by band from the routed arrivals of an earlier tree (run
 record "Top clock tree"), and after routing the groups behind delay chains
 that came out more than 20 ps from the median register are moved by whole
@@ -429,11 +429,12 @@ Open items
 ----------
 
 The slice and the ECO slice are signed off from a clean checkout (third
-clean build, also with ``--release``). The top is signed off only in a trial
-of the current flow on that slice (sign-off passes every check, and so do
-flat timing in both modes at every corner, the scan check and the clock tree
-check); no clean build has yet built and signed off the top of the current
-flow. The open items, each with its figure, its attempts and what limits it,
+clean build, also with ``--release``). The top and the ECO top are signed
+off only in a trial of the current flow on those slices (sign-off passes
+every check at both, and so do flat timing in both modes at every corner in
+both revisions, the scan check, the clock tree check, the target checks and
+the ECO count); no clean build has yet built and signed off the top of the
+current flow. The open items, each with its figure, its attempts and what limits it,
 are the rows of ``signoff/pending``, and the README's table "Targets and
 results" gives the measured figures with the build or trial of each. For the
 integrator: the loaded latency (mean E+9.8 under the workload) exceeds the

@@ -18,9 +18,10 @@ configuration          build               verdict                              
 Clean build 3 is ``make signoff`` from a clean clone of commit ``70e667c``
 (record "Clean build, third run"); its top was stopped, since that commit's
 top fails sign-off's port register skew (record "Top port register skew").
-The flow at the commit after it signs the top off in a trial on clean build
-3's slice, with ``--record`` (not with ``--release``, which belongs to a
-clean build). The top rows above are clean build 1's (commit ``e336a63``'s
+The flow at the commit after it signs the top and the ECO top off in a
+trial on clean build 3's slices (SIGNOFF PASS amq, 28 checks, and SIGNOFF
+PASS amq_eco, 29 checks, each with ``--record``; record "Top port register
+skew"); no release run was made on the trial, which is not a clean build. The top rows above are clean build 1's (commit ``e336a63``'s
 flow), whose slice was not signed off. The release runs of the clones do not
 judge the lock (a clone lies outside the project's folder); the runs in the
 project's checkout do.

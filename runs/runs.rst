@@ -69,6 +69,7 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build 3`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
 `top port skew`_ trial top    top    routed, filled  +8.3      0         +4.1    0         0       3,784.3    not read
 `top port skew`_ fix          top    routed, filled  +16.6     0         +5.0    0         0       3,781.5    not read
+`top port skew`_ ECO          top    ECO, filled     +14.8     0         +5.1    0         0       3,781.5    not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are

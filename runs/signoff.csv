@@ -16,19 +16,19 @@ amq,timed_endpoints,23673
 amq,wire_length_um,342202
 amq_eco,bench_cycles,7146
 amq_eco,bench_msgs_per_cycle,3.87
-amq_eco,cell_area_um2,3711.48
+amq_eco,cell_area_um2,3781.48
 amq_eco,core_area_um2,88306.7
 amq_eco,die_area_um2,90584.1
 amq_eco,excepted_endpoints,2972
 amq_eco,exceptions,14
-amq_eco,hold_slack_ns,5.1e-05
+amq_eco,hold_slack_ns,0.005102
 amq_eco,max_delays_ns,10.8889
 amq_eco,period_ns,0.8889
-amq_eco,power_mw,164.906
-amq_eco,setup_slack_ns,0.027462
+amq_eco,power_mw,169.468
+amq_eco,setup_slack_ns,0.014785
 amq_eco,synth_cells,18701
 amq_eco,timed_endpoints,23673
-amq_eco,wire_length_um,339235
+amq_eco,wire_length_um,342209
 amq_slice,bench_cycles,7146
 amq_slice,bench_msgs_per_cycle,3.87
 amq_slice,cell_area_um2,3919.54

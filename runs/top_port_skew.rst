@@ -113,6 +113,27 @@ PASS; SLVT 10.15% of the slice, 2.95% of the top, 8.58% in all; slice
 utilization 53.33%; channels 10.01 um; IR drop with both levels added 1.76%
 on VDD and 1.73% on VSS.
 
+The ECO top
+-----------
+
+The ECO top on this trial top, by the steps of ``eco/Makefile`` run by hand
+in the trial clone (start on the ECO slice's abstract, round 1, fill, final,
+GDS, views), against clean build 3's ECO slice:
+
+- ``signoff run signoff/amq_eco.toml --record -j 5`` (excerpt
+  ``runs/excerpts/amq_eco_port_skew_trial_record.txt``): **SIGNOFF PASS
+  amq_eco**, 29 checks pass, frozen, equiv, macros, clocks and levels among
+  them; setup +14.8 ps at 888.9 ps (SS), hold +5.1 ps, power 169.5 mW.
+  ``runs/signoff.csv`` holds its figures for ``amq_eco``.
+- ``make eco-count``: the round resized 158 of 26,542 cells (0.595%, limit
+  1,061) and routed 389 nets again: ECO COUNT PASS.
+- ``make flat-eco`` at 888.9 ps: FLAT PASS in both modes at every corner
+  (func: setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and
+  TT; insertion 545.1 ps, skew 63.7 ps at SS).
+- ``make targets-eco``: TARGETS PASS; SLVT 11.16% of the slice, 3.54% of
+  the top, 9.50% in all; IR drop with both levels added 1.82% on VDD and
+  1.79% on VSS.
+
 This is a trial, not a clean build: the top was routed once by commit
 ``70e667c``'s flow and then taken through this commit's post-route stage by
 hand, in a clone whose slice is clean build 3's.

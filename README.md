@@ -44,14 +44,16 @@ names the build or trial that made it.
   PASS amq** with `--record`, 28 checks pass (setup +16.6 ps, hold +5.0 ps,
   clocks and levels among them); its own clock tree check, flat timing and
   the scan check pass. `runs/signoff.csv` holds its figures.
-* The ECO top on that trial top: see "What is closed and what is open".
+* The ECO top on that trial top (the ECO's steps by hand, on clean build
+  3's ECO slice): **SIGNOFF PASS amq_eco** with `--record`, 29 checks pass
+  (setup +14.8 ps at 888.9 ps, hold +5.1 ps; 158 cells resized, 0.595%).
 
 | configuration | build | verdict | open |
 |---|---|---|---|
 | `amq_slice` (base, 925.9 ps) | clean build 3 | SIGNOFF PASS, 28 checks; `--release` PASS | none |
 | `amq_slice_eco` (888.9 ps) | clean build 3 | SIGNOFF PASS, 29 checks; `--release` PASS | none |
 | `amq` (base) | trial of this commit's flow on clean build 3's slice | SIGNOFF PASS with `--record`, 28 checks | none in the trial; no clean build yet |
-| `amq_eco` | clean build 1 | SIGNOFF OPEN, 27 checks pass | macros, levels (both fixed in the flow since) |
+| `amq_eco` | trial of this commit's flow on clean build 3's ECO slice | SIGNOFF PASS with `--record`, 29 checks | none in the trial; no clean build yet |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 `70e667c` in 23 min 5 s.
@@ -66,22 +68,22 @@ clean build 3's slice (record "Top port register skew").
 | target | specification | base, 925.9 ps | ECO, 888.9 ps | build, run |
 |---|---|---|---|---|
 | slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 3, sign-off slack |
-| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +27.5 ps at SS, hold +0.05 ps (pass) | trial (base), 1 (ECO), sign-off slack |
-| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup -5.1 ps at SS (missed, build 1); hold +11.0, +4.7 and +9.5 ps (pass) | trial (base), 1 (ECO), `make flat`, `make flat-eco` |
+| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +14.8 ps at SS, hold +5.1 ps (pass) | trial, sign-off slack |
+| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | trial, `make flat`, `make flat-eco` |
 | throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 3, sign-off bench; `make model` |
 | ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 2, runs/latency_under_load.rst |
 | slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 3 and trial, sign-off size |
-| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells, `tests/eco_count/run` on clean build 3's ECO slice); top 2 of 25,675 (0.008%, build 1) | 3 and 1 |
+| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells); top 158 of 26,542 (0.595%) | 3 (slice), trial (top), `make eco-count` |
 | die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 3 and trial, sign-off goals |
 | slice utilization | 53% routed | 53.33% (`make targets`) | the same | 3 and trial |
-| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 10.73%, top 2.82% (build 1) | trial (base), 1 (ECO), `make targets`, `make targets-eco` |
+| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 11.16%, top 3.54%, 9.50% in all | trial, `make targets`, `make targets-eco` |
 | channels between slices | at most 12 um | 10.01 um | frozen | trial, `make targets` |
 | slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass; trial 4 of record "Slice stamp clocks", the same database as clean build 3's) | frozen; sign-off clocks pass | 3, `make -C flow check-clock-amq_slice`, sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included (trial); clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 564.3 ps, skew 74.0 ps (pass) | trial (base), 1 (ECO), `make flat`, `make clock-check`, sign-off clocks |
-| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 3 (slice), trial (top), 1 (ECO top), sign-off electrical |
-| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) (trial) | both levels added VDD 1.68%, VSS 1.75% (build 1) | sign-off ir, `make targets` |
-| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 3 (slice), trial (top), 1 (ECO top), sign-off |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels; build 1's ECO top carries the base slice's abstract (sign-off macros fails; the flow now starts the ECO top on the ECO slice's abstract) | 3 (slice), trial (top), 1 (ECO top), `make views` |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included (trial); clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 545.1 ps, skew 63.7 ps at SS, flat (pass); sign-off clocks pass | trial, `make flat`, `make flat-eco`, `make clock-check`, sign-off clocks |
+| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 3 (slice), trial (top), sign-off electrical |
+| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) (trial) | both levels added VDD 1.82%, VSS 1.79% | trial, sign-off ir, `make targets`, `make targets-eco` |
+| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 3 (slice), trial (top), sign-off |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels, the ECO top on the ECO slice's abstract (sign-off macros passes) | 3 (slice), trial (top), `make views` |
 | bench, coverage, mutants | sign-off bars | all runs pass; mutants 100% (slice, control 90%) and 96.7% (top) | the same | 3 (slice), trial (top), sign-off bench, coverage, mutants |
 | scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | trial, `make scan-check` |
 
@@ -106,10 +108,7 @@ check still misses:
 * the top in a clean build: the flow at this commit signs the top off in a
   trial on clean build 3's slice (record "Top port register skew"), not yet
   in a `make signoff` of this commit;
-* the ECO top on the flow at this commit: clean build 1's ECO top was OPEN on
-  macros and levels, both fixed in the flow since (the ECO slice's abstract,
-  and the signed-off ECO slice); flat timing at 888.9 ps was last run there
-  (setup -5.1 ps inside the slices of that build);
+* the ECO top in a clean build: signed off in the trial only (above);
 * latency under load (the 8-cycle bound holds only under the condition in the
   interface specification);
 * one `make signoff` that runs through every step: clean build 3 signed off
