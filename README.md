@@ -116,12 +116,13 @@ check still misses:
   build 2 stopped at the top (out of memory, then out of time), and clean
   build 1 ran in two parts.
 
-Surviving mutants: the clean builds' sign-off runs left 3 of 30 "all" and 5
-of 20 control mutants alive in the slice and 1 of 30 in the top. The bench
-now has `+test=segments` and a stronger pick-order check (record "Surviving
-mutants"); with it, `signoff run ... --only bench,coverage,mutants` gives
-30 of 30 and 18 of 20 in the slice and 29 of 30 and 20 of 20 in the top
-(runs/excerpts/bench_mutants.txt). Still alive: the top's lane stream slot
+Surviving mutants: clean builds 1 and 2 left 3 of 30 "all" and 5 of 20
+control mutants alive in the slice and 1 of 30 in the top. With the bench's
+`+test=segments` and stronger pick-order check (record "Surviving mutants"),
+clean build 3's slice runs killed 30 of 30 and 18 of 20, and the trial top's
+29 of 30 (runs/excerpts/bench_mutants.txt has the runs of `--only
+bench,coverage,mutants`, which also gave 20 of 20 control at the top). Still
+alive: the top's lane stream slot
 reset value and the slice's intake entry 15 clock gate enable, both
 equivalent at `amq` (record "Surviving mutants" gives the argument), and the
 slice's `restamp[10]` stuck at 0, which only the 131,521-cycle
