@@ -56,7 +56,8 @@ names the build or trial that made it.
 | `amq_eco` | trial of this commit's flow on clean build 3's ECO slice | SIGNOFF PASS with `--record`, 29 checks | none in the trial; no clean build yet |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-`70e667c` in 23 min 5 s.
+`debe0cd` in 20 min 48 s (run on this machine before the stop; the last run
+of the CI service passed on `70e667c` in 23 min 5 s).
 
 ## Targets and results
 
