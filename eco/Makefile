@@ -63,9 +63,11 @@ $(B)/$(1)/6_1_fill.odb: $(B)/$(1)/6_0_round1.odb $(ROOT)/flow/fill.tcl
 $(B)/$(1)/6_final.odb: $(B)/$(1)/6_1_fill.odb $(ROOT)/flow/final.tcl
 	$$(call OPENROAD,$(1),6_final,flow/final.tcl)
 
-$(B)/$(1)/stream.lyt: $(KIT)/KLayout/asap7.lyt $(B)/$(1)/6_final.odb
+# written on every run and replaced only when its text changes (the LEF list is in this file)
+$(B)/$(1)/stream.lyt: $(KIT)/KLayout/asap7.lyt $(B)/$(1)/6_final.odb FORCE
 	sed -e 's|<lef-files>.*</lef-files>|$$(foreach lef,$(KIT_LEFS) $($(1)_LEFS),<lef-files>$$(abspath $$(lef))</lef-files>)|' \
-	  -e 's|<base-path>.*</base-path>|<base-path>$(KIT)/KLayout/</base-path>|' $$< > $$@
+	  -e 's|<base-path>.*</base-path>|<base-path>$(KIT)/KLayout/</base-path>|' $$< > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(B)/$(1)/6_final.gds: $(B)/$(1)/6_final.odb $(B)/$(1)/stream.lyt $(ROOT)/flow/stream.py $($(1)_GDS)
 	cd $(RUN) && klayout -zz -rd level=$(1) -rd tech=build/$(1)/stream.lyt -rd gds_files="$(KIT_GDS) $($(1)_GDS_RUN)" \
 	  -rd allow_empty='$($(1)_EMPTY)' -r flow/stream.py 2>&1 | tee build/$(1)/logs/6_stream.log
@@ -84,8 +86,11 @@ amq_slice_LEFS = $(KIT)/lef/fakeram_256x64.lef
 amq_slice_EMPTY = fakeram_.*
 $(eval $(call level_eco,amq_slice))
 
-# The top's round times the slices by the ECO slice's views.
-amq_LEFS = $(B)/amq_slice/views/amq_slice.lef $(KIT)/lef/fakeregfile_128x64.lef
+# The top's round times the slices by the ECO slice's views. Its stream lists no slice LEF: KLayout
+# reads every LEF in the DEF's folder as well, where eco/slice_abstract.tcl put a copy of the ECO
+# slice's abstract (amq_slice_eco.lef), and with the slice's LEF also listed the stream stopped on
+# a duplicate MACRO amq_slice.
+amq_LEFS = $(KIT)/lef/fakeregfile_128x64.lef
 amq_GDS = $(B)/amq_slice/6_final.gds
 amq_GDS_RUN = build/amq_slice/6_final.gds
 amq_EMPTY = fakeregfile_.*|fakeram_.*
