@@ -223,40 +223,39 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
      - 544.8 ps at SS, 351.9 ps at FF, 422.1 ps at TT (base)
-     - "Top port register skew"
+     - "Clean build, fourth run"
    * - ``clk`` skew across the hierarchy
      - 100 ps
      - 65.3 ps at SS, 38.1 ps at FF, 47.1 ps at TT (base)
-     - "Top port register skew"
+     - "Clean build, fourth run"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
      - 243.1 to 246.9 ps at SS over the four pins (routed, extracted): two
        pins over the plan's share by up to 1.9 ps, inside the 595 ps total
-     - "Top port register skew" (views session's extraction)
+     - "Top port register skew" (views session's extraction, on the same
+       database as clean build 4's)
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
      - 329.9 ps latest at SS, skew 60.7 ps (slice clock tree check)
-     - "Clean build, third run"
+     - "Clean build, fourth run"
    * - clock pin slew at TT
      - 60 ps
      - slice 54.3 ps; top 38.4 ps
-     - "Clean build, third run", "Top port register skew"
+     - "Clean build, fourth run"
    * - skew over the port registers at SS (sign-off)
      - 46.3 ps
      - passes at both levels (sign-off clocks)
-     - "Clean build, third run", "Top port register skew"
+     - "Clean build, fourth run"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
      - 239.3 and 17.4 ps at SS, 149.4 and 10.4 ps at FF, 180.8 and 12.1 ps at
        TT
-     - "Top port register skew"
+     - "Clean build, fourth run"
 
-The slice's figures come from the third clean build (``make signoff`` from a
-clean clone of commit ``70e667c``), whose slice clones each segment stamp's
-clock gate; the figures across the hierarchy and the top's come from a trial
-of the flow of the commit after it on that slice (the top was not built in
-that clean build). At 888.9 ps the ECO top of that trial gives 545.1 ps of
-insertion and 63.7 ps of skew at SS (flat timing, ``make flat-eco``). The top's flops
+The figures come from the fourth clean build (record "Clean build, fourth
+run": ``make signoff`` from a clean clone, whose databases equal those of the
+trials named in it). At 888.9 ps its ECO top gives 545.1 ps of insertion and
+63.7 ps of skew at SS (flat timing, ``make flat-eco``). The top's flops
 are aimed band by band from the routed arrivals of an earlier tree (run
 record "Top clock tree"), and after routing the groups behind delay chains
 that came out more than 20 ps from the median register are moved by whole
@@ -428,15 +427,15 @@ present where the SDC is read.
 Open items
 ----------
 
-The slice and the ECO slice are signed off from a clean checkout (third
-clean build, also with ``--release``). The top and the ECO top are signed
-off only in a trial of the current flow on those slices (sign-off passes
-every check at both, and so do flat timing in both modes at every corner in
-both revisions, the scan check, the clock tree check, the target checks and
-the ECO count); no clean build has yet built and signed off the top of the
-current flow. The open items, each with its figure, its attempts and what limits it,
+Both levels in both revisions are built from a clean checkout and signed
+off (fourth clean build: ``signoff`` passes every check at the four
+configurations, also with ``--release``, and so do flat timing in both modes
+at every corner in both revisions, the scan check, the clock tree check, the
+target checks and the ECO count). That build's ``make signoff`` ran in three
+invocations in one clone (a fault of the ECO top's stream, then a full
+disk), so release 1.0 waits for one uninterrupted run. The open items, each with its figure, its attempts and what limits it,
 are the rows of ``signoff/pending``, and the README's table "Targets and
-results" gives the measured figures with the build or trial of each. For the
+results" gives the measured figures with the build and run of each. For the
 integrator: the loaded latency (mean E+9.8 under the workload) exceeds the
 8-cycle bound, which holds only under the condition in the interface
 specification; and the top pin to slice clock pin delay is up to 1.9 ps over

@@ -1,39 +1,43 @@
 Release 1.0
 ===========
 
-Release 1.0 is not signed off: the top and the ECO top have not been signed
-off in a clean build. ``signoff run CONFIG --release`` (the release bars,
-with nothing allowed open) was run in each build's clone, each with its own
-``--out``:
+``signoff run CONFIG --release`` (the release bars, with nothing allowed
+open) on the databases of clean build 4 (record "Clean build, fourth run"),
+run in the project's checkout with its ``build/`` pointed at the clone's, so
+that the lock is judged as well, each with its own ``--out``:
 
-=====================  ==================  ==========================================  ===================================
-configuration          build               verdict                                     failed
-=====================  ==================  ==========================================  ===================================
-``amq_slice``          clean build 3       **SIGNOFF PASS**, 28 checks pass            none
-``amq_slice_eco``      clean build 3       **SIGNOFF PASS**, 29 checks pass            none
-``amq``                clean build 1       SIGNOFF FAIL, 28 checks pass                levels
-``amq_eco``            clean build 1       SIGNOFF FAIL, 28 checks pass                macros, levels
-=====================  ==================  ==========================================  ===================================
+=====================  ==========================================  ========
+configuration          verdict                                     failed
+=====================  ==========================================  ========
+``amq_slice``          **SIGNOFF PASS**, 29 checks pass            none
+``amq_slice_eco``      **SIGNOFF PASS**, 30 checks pass            none
+``amq``                **SIGNOFF PASS**, 30 checks pass            none
+``amq_eco``            **SIGNOFF PASS**, 31 checks pass            none
+=====================  ==========================================  ========
 
-Clean build 3 is ``make signoff`` from a clean clone of commit ``70e667c``
-(record "Clean build, third run"); its top was stopped, since that commit's
-top fails sign-off's port register skew (record "Top port register skew").
-The flow at the commit after it signs the top and the ECO top off in a
-trial on clean build 3's slices (SIGNOFF PASS amq, 28 checks, and SIGNOFF
-PASS amq_eco, 29 checks, each with ``--record``; record "Top port register
-skew"); no release run was made on the trial, which is not a clean build. The top rows above are clean build 1's (commit ``e336a63``'s
-flow), whose slice was not signed off. The release runs of the clones do not
-judge the lock (a clone lies outside the project's folder); the runs in the
-project's checkout do.
+Two earlier attempts at the top's release runs failed for reasons outside
+the design, and stay recorded here:
 
-Clean build 2's release runs of the two slice configurations failed on
-clocks alone (27 and 28 checks pass).
+- ``amq``, 17:18 to 17:53: SIGNOFF FAIL on drc alone ("deck.drc stopped
+  early: no output"); the machine's disk had filled up during the run. The
+  ``amq_eco`` run that followed at 17:55 stopped at once on the full disk.
+- ``amq`` and ``amq_eco``, 18:07 to 18:45, beside ``make signoff``'s third
+  invocation: SIGNOFF FAIL on power, ir, levels and record ("there is no
+  file build/signoff/amq_slice/report.json"). The top's checks read the
+  slice's own sign-off report, and the slice's sign-off run of that
+  invocation, which empties its folder first, was running when they looked.
 
-Clean build 1's release runs of the two slice configurations failed on slack,
-clocks and electrical (25 and 26 checks pass).
+The runs in the table started at 18:50, after ``make signoff`` had ended,
+with nothing else writing ``build/``; they ended at 19:15.
 
-Earlier release runs, on the stage-by-stage build of commit ``2044d75``'s
-scripts for the top and on the first part of the clean build for the slice,
-ended SIGNOFF FAIL on slack, clocks and electrical at both slice
-configurations and on clocks and levels at both top configurations; the top's
-clock pin slew has passed since the clean build's top.
+Clean build 4 built every database once from a clean clone, but its
+``make signoff`` ran in three invocations in that clone (the ECO top's
+stream fault, then the full disk; see its record), so release 1.0 is not
+yet marked: one uninterrupted ``make signoff`` of the release commit is
+still to be run.
+
+Earlier release runs: clean build 3's slice configurations passed (28 and 29
+checks, in the clone, without the lock); clean build 1's top configurations
+failed on levels (and macros at ``amq_eco``); clean build 2's slice
+configurations failed on clocks alone, clean build 1's on slack, clocks and
+electrical.

@@ -11,82 +11,88 @@ built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
 
 ![amq routed](runs/amq_routed_small.png) ![amq_slice routed](runs/amq_slice_routed_small.png)
 
-The routed top of the trial of record "Top port register skew" (in
-[runs/](runs/runs.rst)): four slices in a row, staging register files in the
-north band, ingress and broadcast registers and the clock trunk in the south
-band, the AHB-Lite pins on the west edge beside the north band. Beside it,
-the routed slice in the 53% outline (trial 4 of record "Slice stamp clocks",
-the same database as clean build 3's): four SRAMs in two columns in the
-north half, ingress pins on the south edge.
+The routed top of clean build 4 (record "Clean build, fourth run", in
+[runs/](runs/runs.rst); the same database as the trial of record "Top port
+register skew"): four slices in a row, staging register files in the north
+band, ingress and broadcast registers and the clock trunk in the south band,
+the AHB-Lite pins on the west edge beside the north band. Beside it, the
+routed slice in the 53% outline (clean build 4, the same database as clean
+build 3's and trial 4's of record "Slice stamp clocks"): four SRAMs in two
+columns in the north half, ingress pins on the south edge.
 
 ## Status
 
-Release 1.0 is not signed off: no single `make signoff` has yet run through
-every step to SIGNOFF PASS at all four configurations. Every figure below
-names the build or trial that made it.
+Release 1.0 is not yet marked. Clean build 4 built every database of both
+levels and both revisions once, from a clean clone with an empty `build/`
+and an empty HOME, and on those databases `signoff` gives **SIGNOFF PASS**
+at all four configurations, inside `make signoff` and with `--release`, and
+every own check passes. But that `make signoff` ran in three invocations in
+the clone (a fault of the ECO top's stream, then a full disk), so one
+uninterrupted `make signoff` of this commit is still to be run; by this
+build's step times it takes about 4 h 30 min on an idle machine.
 
-* **Clean build 3**, `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` from a
-  clean clone of commit `70e667c` with an empty `build/` and an empty HOME
-  (record "Clean build, third run"): **SIGNOFF PASS amq_slice** (28 checks)
-  and **SIGNOFF PASS amq_slice_eco** (29 checks) inside `make signoff`, and
-  both again with `--release` (runs/release.rst). The slice took 3 h 54 min,
-  2 h 27 min of it in the clock tree stage. The top of that commit fails
-  sign-off's port register skew (below), so the build's top was stopped in
-  its detailed route to give the machine to the trial of the fix; the top,
-  the ECO top and the checks that read them did not run in this build.
-* **Trial of the top**, record "Top port register skew": the top of commit
-  `70e667c` on clean build 3's slice ended SIGNOFF FAIL on clocks
-  (`port_skew` 57.1 ps at SS, limit 46.3 ps: one ingress lane's leaf 62 ps
-  after the median register, behind nine delay stages). The flow at this
-  commit balances the top's delay chains again on extracted parasitics in the
-  post-route stage (`flow/clock_rebalance.tcl`). Taken through this commit's
-  post-route stage from that top's detailed route, the top gives **SIGNOFF
-  PASS amq** with `--record`, 28 checks pass (setup +16.6 ps, hold +5.0 ps,
-  clocks and levels among them); its own clock tree check, flat timing and
-  the scan check pass. `runs/signoff.csv` holds its figures.
-* The ECO top on that trial top (the ECO's steps by hand, on clean build
-  3's ECO slice): **SIGNOFF PASS amq_eco** with `--record`, 29 checks pass
-  (setup +14.8 ps at 888.9 ps, hold +5.1 ps; 158 cells resized, 0.595%).
+* **Clean build 4**, `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` from a
+  clean clone of commit `e98427d`: slice (1 h 40 min), top (1 h 40 min) and
+  ECO slice built; **SIGNOFF PASS amq_slice** (28 checks),
+  **amq_slice_eco** (29) and **amq** (29); scan check, clock tree check,
+  flat timing, targets and headroom passed. The ECO top stopped in its
+  stream (`Duplicate MACRO name: amq_slice`: `eco/Makefile` listed the ECO
+  slice's LEF, which KLayout also read from the copy in the DEF's folder).
+  With the fix (`a0bba83`), `make signoff` in the same clone built again
+  only the ECO top's stream and views (every other stage's inputs unchanged
+  by content); its sign-off runs then stopped on a full disk, and a third
+  invocation (`SIGNOFF_JOBS=4`) ran every step to a pass:
+  **SIGNOFF PASS** at all four configurations (`amq_eco`: 30 checks, setup
+  +14.8 ps at 888.9 ps, hold +5.1 ps, 158 cells changed, 0.595%), and
+  every own check passed.
+* **Release runs** (`signoff run CONFIG --release` in the project's
+  checkout, so that the lock is judged too, on clean build 4's databases):
+  **SIGNOFF PASS** `amq_slice` (29 checks), `amq_slice_eco`
+  (30), `amq` (30) and `amq_eco` (31) (runs/release.rst).
+* The databases equal those of the earlier trials byte for byte (the slice
+  clean build 3's, the top and ECO top those of record "Top port register
+  skew"), so the figures in `runs/signoff.csv` stand and sign-off's record
+  check passes at all four.
 
 | configuration | build | verdict | open |
 |---|---|---|---|
-| `amq_slice` (base, 925.9 ps) | clean build 3 | SIGNOFF PASS, 28 checks; `--release` PASS | none |
-| `amq_slice_eco` (888.9 ps) | clean build 3 | SIGNOFF PASS, 29 checks; `--release` PASS | none |
-| `amq` (base) | trial of this commit's flow on clean build 3's slice | SIGNOFF PASS with `--record`, 28 checks | none in the trial; no clean build yet |
-| `amq_eco` | trial of this commit's flow on clean build 3's ECO slice | SIGNOFF PASS with `--record`, 29 checks | none in the trial; no clean build yet |
+| `amq_slice` (base, 925.9 ps) | clean build 4 | SIGNOFF PASS, 28 checks; `--release` PASS, 29 with the lock | none |
+| `amq_slice_eco` (888.9 ps) | clean build 4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
+| `amq` (base) | clean build 4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
+| `amq_eco` | clean build 4 | SIGNOFF PASS, 30 checks; `--release` PASS, 31 | none |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-`debe0cd` in 20 min 48 s (run on this machine before the stop; the last run
-of the CI service passed on `70e667c` in 23 min 5 s).
+`a0bba83` in 15 min 0 s (run on this machine), and the CI service's last
+run passed on `e98427d` in 20 min 20 s.
 
 ## Targets and results
 
 Base is the 1.08 GHz build (925.9 ps), ECO its 1.125 GHz timing ECO (888.9
-ps, record "Timing ECO, round 1"). The build column says which clean build a
-figure comes from (see Status); "trial" is the top of this commit's flow on
-clean build 3's slice (record "Top port register skew").
+ps, record "Timing ECO, round 1"). Every figure comes from clean build 4 (see
+Status) and the run or check named in the last column; "model" figures come
+from the transaction model.
 
 | target | specification | base, 925.9 ps | ECO, 888.9 ps | build, run |
 |---|---|---|---|---|
-| slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 3, sign-off slack |
-| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +14.8 ps at SS, hold +5.1 ps (pass) | trial, sign-off slack |
-| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | trial, `make flat`, `make flat-eco` |
-| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 3, sign-off bench; `make model` |
-| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 2, runs/latency_under_load.rst |
-| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 3 and trial, sign-off size |
-| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells); top 158 of 26,542 (0.595%) | 3 (slice), trial (top), `make eco-count` |
-| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 3 and trial, sign-off goals |
-| slice utilization | 53% routed | 53.33% (`make targets`) | the same | 3 and trial |
-| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 11.16%, top 3.54%, 9.50% in all | trial, `make targets`, `make targets-eco` |
-| channels between slices | at most 12 um | 10.01 um | frozen | trial, `make targets` |
-| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass; trial 4 of record "Slice stamp clocks", the same database as clean build 3's) | frozen; sign-off clocks pass | 3, `make -C flow check-clock-amq_slice`, sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included (trial); clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 545.1 ps, skew 63.7 ps at SS, flat (pass); sign-off clocks pass | trial, `make flat`, `make flat-eco`, `make clock-check`, sign-off clocks |
-| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 3 (slice), trial (top), sign-off electrical |
-| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) (trial) | both levels added VDD 1.82%, VSS 1.79% | trial, sign-off ir, `make targets`, `make targets-eco` |
-| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 3 (slice), trial (top), sign-off |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels, the ECO top on the ECO slice's abstract (sign-off macros passes) | 3 (slice), trial (top), `make views` |
-| bench, coverage, mutants | sign-off bars | all runs pass; mutants 100% (slice, control 90%) and 96.7% (top) | the same | 3 (slice), trial (top), sign-off bench, coverage, mutants |
-| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | trial, `make scan-check` |
+| slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 4, sign-off slack |
+| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +14.8 ps at SS, hold +5.1 ps (pass) | 4, sign-off slack |
+| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | 4, `make flat`, `make flat-eco` |
+| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 4, sign-off bench; `make model` |
+| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 4, `make latency`; runs/latency_under_load.rst |
+| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 4, sign-off size |
+| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells); top 158 of 26,542 (0.595%) | 4, `make eco-count` |
+| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 4, sign-off goals |
+| slice utilization | 53% routed | 53.33% (`make targets`) | the same | 4, `make targets` |
+| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 11.16%, top 3.54%, 9.50% in all | 4, `make targets`, `make targets-eco` |
+| channels between slices | at most 12 um | 10.01 um | frozen | 4, `make targets` |
+| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass) | frozen; sign-off clocks pass | 4, `make clock-check`, sign-off clocks |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included; clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 545.1 ps, skew 63.7 ps at SS, flat (pass); sign-off clocks pass | 4, `make flat`, `make flat-eco`, `make clock-check`, sign-off clocks |
+| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 4, sign-off electrical |
+| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) | both levels added VDD 1.82%, VSS 1.79% | 4, sign-off ir, `make targets`, `make targets-eco` |
+| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 4, sign-off |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels, the ECO top on the ECO slice's abstract (sign-off macros passes) | 4, `make signoff`'s build steps (`make views`) |
+| bench, coverage, mutants | sign-off bars | all runs pass; mutants 100% (slice, control 90%) and 96.7% (top) | the same | 4, sign-off bench, coverage, mutants |
+| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | 4, `make scan-check` |
 
 ## What is closed and what is open
 
@@ -95,9 +101,9 @@ Closed: the specification, the models, the RTL of both levels (frozen at
 and modes, the flow of both levels to GDS and views, the outline goals of
 both levels, the top's supply drop (record "Top IR drop"), the repair on
 extracted parasitics after routing at both levels (record "Top repair after
-routing"), the ECO flow (record "Timing ECO, round 1"). The slice and the ECO
-slice are signed off from a clean checkout (clean build 3, with `--release`
-too). Also closed: the integration notes (doc/integration.rst) and the
+routing"), the ECO flow (record "Timing ECO, round 1"). Both levels in both
+revisions are built from a clean checkout and signed off, with `--release`
+too (clean build 4). Also closed: the integration notes (doc/integration.rst) and the
 project's own checks (scan shift and the scan pin proof, the four-state reset
 check, the latency harness and its wait accounting, the clock tree check,
 flat timing, the target checks, the ECO change count), each seen to fail on a
@@ -106,22 +112,19 @@ bad input.
 Open, each with its figure in `signoff/pending` where sign-off or an own
 check still misses:
 
-* the top in a clean build: the flow at this commit signs the top off in a
-  trial on clean build 3's slice (record "Top port register skew"), not yet
-  in a `make signoff` of this commit;
-* the ECO top in a clean build: signed off in the trial only (above);
-* latency under load (the 8-cycle bound holds only under the condition in the
-  interface specification);
-* one `make signoff` that runs through every step: clean build 3 signed off
-  both slice configurations and was stopped at the top (see Status), clean
+* one uninterrupted `make signoff` from a clean checkout: clean build 4 ran
+  in three invocations in one clone (the ECO top's stream fault, fixed in
+  `a0bba83`, then a full disk), clean build 3 was stopped at the top, clean
   build 2 stopped at the top (out of memory, then out of time), and clean
-  build 1 ran in two parts.
+  build 1 ran in two parts; release 1.0 is marked after that run;
+* latency under load (the 8-cycle bound holds only under the condition in the
+  interface specification).
 
 Surviving mutants: clean builds 1 and 2 left 3 of 30 "all" and 5 of 20
 control mutants alive in the slice and 1 of 30 in the top. With the bench's
 `+test=segments` and stronger pick-order check (record "Surviving mutants"),
 clean build 3's slice runs killed 30 of 30 and 18 of 20, and the trial top's
-29 of 30 (runs/excerpts/bench_mutants.txt has the runs of `--only
+29 of 30 (clean build 4, on the same databases: the same) (runs/excerpts/bench_mutants.txt has the runs of `--only
 bench,coverage,mutants`, which also gave 20 of 20 control at the top). Still
 alive: the top's lane stream slot
 reset value and the slice's intake entry 15 clock gate enable, both
@@ -135,18 +138,18 @@ congested (record "Slice outline at 53%"); the tree, global-route and view
 stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
-its pins in the north-west corner, not inside the 12 um west strip; the
-slice's clock tree stage took 2 h 27 min in clean build 3, most of it in
-the search for each SRAM's clock feed; that search now estimates only the two
-nets that each candidate changes, which gave the same database byte for byte
-in 81 minutes beside other runs (record "Clean build, third run"), and a
-`make signoff` still takes about 6 hours, more than a working session leaves after its start; a top
+its pins in the north-west corner, not inside the 12 um west strip; from clean
+build 4's step times, a `make signoff` takes about 4 h 30 min on an idle
+machine (an estimate, since no invocation ran every step: slice 1 h 40 min,
+its clock tree stage 49 min, top 1 h 40 min, ECO top about 30 min, the top's
+sign-off runs about 20 min each), and it writes about 11 GB into `build/`; the machine's disk, shared with other builds,
+filled up during clean build 4; a top
 detailed route (about 20 GB) beside other large runs exceeds the machine's
 48 GB; the top's tree stage still aims its delay chains on placement
 estimates, and the post-route stage corrects what routing moved by more than
 20 ps (record "Top port register skew"); the routed trunk reaches two of
 the four slice clock pins up to 1.9 ps after the plan's 245 ps share at SS
-(243.1 to 246.9 ps in the trial), within the 595 ps of the whole insertion
+(243.1 to 246.9 ps), within the 595 ps of the whole insertion
 (544.8 ps flat).
 
 ## Using it
