@@ -254,7 +254,8 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
 
 The figures come from the fourth clean build (record "Clean build, fourth
 run": ``make signoff`` from a clean clone, whose databases equal those of the
-trials named in it). At 888.9 ps its ECO top gives 545.1 ps of insertion and
+trials named in it); the fifth (record "Clean build, fifth run", the release
+build) gave the same databases byte for byte and the same figures. At 888.9 ps its ECO top gives 545.1 ps of insertion and
 63.7 ps of skew at SS (flat timing, ``make flat-eco``). The top's flops
 are aimed band by band from the routed arrivals of an earlier tree (run
 record "Top clock tree"), and after routing the groups behind delay chains
@@ -427,13 +428,12 @@ present where the SDC is read.
 Open items
 ----------
 
-Both levels in both revisions are built from a clean checkout and signed
-off (fourth clean build: ``signoff`` passes every check at the four
+Release 1.0 is commit ``5e964e0``. Both levels in both revisions are built
+by one uninterrupted ``make signoff`` from a clean checkout and signed off
+(fifth clean build: ``signoff`` passes every check at the four
 configurations, also with ``--release``, and so do flat timing in both modes
 at every corner in both revisions, the scan check, the clock tree check, the
-target checks and the ECO count). That build's ``make signoff`` ran in three
-invocations in one clone (a fault of the ECO top's stream, then a full
-disk), so release 1.0 waits for one uninterrupted run. The open items, each with its figure, its attempts and what limits it,
+target checks and the ECO count). The open items, each with its figure, its attempts and what limits it,
 are the rows of ``signoff/pending``, and the README's table "Targets and
 results" gives the measured figures with the build and run of each. For the
 integrator: the loaded latency (mean E+9.8 under the workload) exceeds the

@@ -1,22 +1,40 @@
 Release 1.0
 ===========
 
+Release 1.0 is commit ``5e964e0``. Its databases and figures come from clean
+build 5 (record "Clean build, fifth run"): one uninterrupted ``make
+signoff`` of that commit from a clean clone with an empty ``build/`` and an
+empty HOME, 19:29 to 00:18, every step passed.
+
 ``signoff run CONFIG --release`` (the release bars, with nothing allowed
-open) on the databases of clean build 4 (record "Clean build, fourth run"),
-run in the project's checkout with its ``build/`` pointed at the clone's, so
-that the lock is judged as well, each with its own ``--out``:
+open) on those databases, run after ``make signoff`` had ended, in the
+project's checkout with its ``build/`` pointed at the clone's, so that the
+lock is judged as well, each with its own ``--out``: the slice's two from
+00:18 (``-j 5``), the top's two from 00:33 (``-j 4``), which read the
+slice's report from ``make signoff``'s own sign-off run:
 
-=====================  ==========================================  ========
-configuration          verdict                                     failed
-=====================  ==========================================  ========
-``amq_slice``          **SIGNOFF PASS**, 29 checks pass            none
-``amq_slice_eco``      **SIGNOFF PASS**, 30 checks pass            none
-``amq``                **SIGNOFF PASS**, 30 checks pass            none
-``amq_eco``            **SIGNOFF PASS**, 31 checks pass            none
-=====================  ==========================================  ========
+=====================  ==========================================  ========  ==============
+configuration          verdict                                     failed    run
+=====================  ==========================================  ========  ==============
+``amq_slice``          **SIGNOFF PASS**, 29 checks pass            none      00:18 to 00:35
+``amq_slice_eco``      **SIGNOFF PASS**, 30 checks pass            none      00:18 to 00:35
+``amq``                **SIGNOFF PASS**, 30 checks pass            none      00:33 to 01:17
+``amq_eco``            **SIGNOFF PASS**, 31 checks pass            none      00:33 to 01:16
+=====================  ==========================================  ========  ==============
 
-Two earlier attempts at the top's release runs failed for reasons outside
-the design, and stay recorded here:
+What release 1.0 does not meet: latency under load (``signoff/pending``,
+record "Latency under load"). Under the workload at 3.5 messages per cycle
+the mean from acceptance to SRAM write is E+9.8 and the maximum E+598,
+against the requirement's 8 cycles; the 8-cycle bound holds only under the
+condition in the interface specification (Pipeline and latency).
+
+Earlier release runs
+--------------------
+
+On clean build 4's databases (the same databases, byte for byte):
+``amq_slice`` 29 checks, ``amq_slice_eco`` 30, ``amq`` 30 and ``amq_eco``
+31, all SIGNOFF PASS, 18:50 to 19:15 for the top's. Two earlier attempts at
+the top's release runs of that build failed for reasons outside the design:
 
 - ``amq``, 17:18 to 17:53: SIGNOFF FAIL on drc alone ("deck.drc stopped
   early: no output"); the machine's disk had filled up during the run. The
@@ -26,18 +44,10 @@ the design, and stay recorded here:
   file build/signoff/amq_slice/report.json"). The top's checks read the
   slice's own sign-off report, and the slice's sign-off run of that
   invocation, which empties its folder first, was running when they looked.
+  The release runs of clean build 5 therefore started only after ``make
+  signoff`` had ended.
 
-The runs in the table started at 18:50, after ``make signoff`` had ended,
-with nothing else writing ``build/``; they ended at 19:15.
-
-Clean build 4 built every database once from a clean clone, but its
-``make signoff`` ran in three invocations in that clone (the ECO top's
-stream fault, then the full disk; see its record), so release 1.0 is not
-yet marked: one uninterrupted ``make signoff`` of the release commit is
-still to be run.
-
-Earlier release runs: clean build 3's slice configurations passed (28 and 29
-checks, in the clone, without the lock); clean build 1's top configurations
-failed on levels (and macros at ``amq_eco``); clean build 2's slice
-configurations failed on clocks alone, clean build 1's on slack, clocks and
-electrical.
+Clean build 3's slice configurations passed (28 and 29 checks, in the clone,
+without the lock); clean build 1's top configurations failed on levels (and
+macros at ``amq_eco``); clean build 2's slice configurations failed on
+clocks alone, clean build 1's on slack, clocks and electrical.

@@ -74,6 +74,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build 4`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
 `clean build 4`_ top          top    routed, filled  +16.6     0         +5.0    0         0       3,781.5    not read
 `clean build 4`_ top ECO      top    ECO, filled     +14.8     0         +5.1    0         0       3,781.5    not read
+`clean build 5`_              slice  routed, filled  +31.8     0         +6.1    0         0       3,919.5    53.33%
+`clean build 5`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
+`clean build 5`_ top          top    routed, filled  +16.6     0         +5.0    0         0       3,781.5    not read
+`clean build 5`_ top ECO      top    ECO, filled     +14.8     0         +5.1    0         0       3,781.5    not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -182,6 +186,7 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _clean build 2: clean_build_2.rst
 .. _clean build 3: clean_build_3.rst
 .. _clean build 4: clean_build_4.rst
+.. _clean build 5: clean_build_5.rst
 .. _top port skew: top_port_skew.rst
 .. _slice stamp clocks: slice_stamp_clocks.rst
 .. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst

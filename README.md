@@ -11,88 +11,85 @@ built in the ASAP7 kit at 1.08 GHz (925.9 ps), to be raised to 1.125 GHz
 
 ![amq routed](runs/amq_routed_small.png) ![amq_slice routed](runs/amq_slice_routed_small.png)
 
-The routed top of clean build 4 (record "Clean build, fourth run", in
-[runs/](runs/runs.rst); the same database as the trial of record "Top port
-register skew"): four slices in a row, staging register files in the north
-band, ingress and broadcast registers and the clock trunk in the south band,
-the AHB-Lite pins on the west edge beside the north band. Beside it, the
-routed slice in the 53% outline (clean build 4, the same database as clean
-build 3's and trial 4's of record "Slice stamp clocks"): four SRAMs in two
-columns in the north half, ingress pins on the south edge.
+The routed top of clean build 5 (record "Clean build, fifth run", in
+[runs/](runs/runs.rst); the same database as clean build 4's and the trial
+of record "Top port register skew"): four slices in a row, staging register
+files in the north band, ingress and broadcast registers and the clock trunk
+in the south band, the AHB-Lite pins on the west edge beside the north band.
+Beside it, the routed slice in the 53% outline (clean build 5, the same
+database as clean builds 3 and 4 and trial 4 of record "Slice stamp
+clocks"): four SRAMs in two columns in the north half, ingress pins on the
+south edge.
 
 ## Status
 
-Release 1.0 is not yet marked. Clean build 4 built every database of both
-levels and both revisions once, from a clean clone with an empty `build/`
-and an empty HOME, and on those databases `signoff` gives **SIGNOFF PASS**
-at all four configurations, inside `make signoff` and with `--release`, and
-every own check passes. But that `make signoff` ran in three invocations in
-the clone (a fault of the ECO top's stream, then a full disk), so one
-uninterrupted `make signoff` of this commit is still to be run; by this
-build's step times it takes about 4 h 30 min on an idle machine.
+**Release 1.0** is commit `5e964e0`: its figures come from clean build 5,
+one uninterrupted `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` of that
+commit from a clean clone with an empty `build/` and an empty HOME
+(19:29 to 00:18, 4 h 49 min, every step passed). The 1.08 GHz base and the
+1.125 GHz ECO both give **SIGNOFF PASS** at both levels, in `make signoff`
+and with `--release`, and every own check passes. Latency under load misses
+the requirement's 8 cycles (mean E+9.8 under the workload at 3.5 per
+cycle); it stays open in `signoff/pending` as a design limit, with the
+condition under which the bound holds (see "What is closed and what is
+open").
 
-* **Clean build 4**, `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` from a
-  clean clone of commit `e98427d`: slice (1 h 40 min), top (1 h 40 min) and
-  ECO slice built; **SIGNOFF PASS amq_slice** (28 checks),
-  **amq_slice_eco** (29) and **amq** (29); scan check, clock tree check,
-  flat timing, targets and headroom passed. The ECO top stopped in its
-  stream (`Duplicate MACRO name: amq_slice`: `eco/Makefile` listed the ECO
-  slice's LEF, which KLayout also read from the copy in the DEF's folder).
-  With the fix (`a0bba83`), `make signoff` in the same clone built again
-  only the ECO top's stream and views (every other stage's inputs unchanged
-  by content); its sign-off runs then stopped on a full disk, and a third
-  invocation (`SIGNOFF_JOBS=4`) ran every step to a pass:
-  **SIGNOFF PASS** at all four configurations (`amq_eco`: 30 checks, setup
-  +14.8 ps at 888.9 ps, hold +5.1 ps, 158 cells changed, 0.595%), and
-  every own check passed.
+* **Clean build 5** (runs/clean_build_5.rst): slice 1 h 37 min, top 1 h
+  56 min, ECO slice 15 min, ECO top 45 min; **SIGNOFF PASS amq_slice** (28
+  checks), **amq_slice_eco** (29), **amq** (29) and **amq_eco** (30;
+  setup +14.8 ps at 888.9 ps, hold +5.1 ps, 158 top cells changed,
+  0.595%); scan check, clock tree check, flat timing at both periods in
+  both modes at every corner, targets at both periods, headroom, x-check
+  and latency passed.
 * **Release runs** (`signoff run CONFIG --release` in the project's
-  checkout, so that the lock is judged too, on clean build 4's databases):
-  **SIGNOFF PASS** `amq_slice` (29 checks), `amq_slice_eco`
-  (30), `amq` (30) and `amq_eco` (31) (runs/release.rst).
-* The databases equal those of the earlier trials byte for byte (the slice
-  clean build 3's, the top and ECO top those of record "Top port register
-  skew"), so the figures in `runs/signoff.csv` stand and sign-off's record
-  check passes at all four.
+  checkout, so that the lock is judged too, on clean build 5's databases,
+  after `make signoff` had ended): **SIGNOFF PASS** `amq_slice` (29
+  checks), `amq_slice_eco` (30), `amq` (30) and `amq_eco` (31)
+  (runs/release.rst).
+* The four routed databases equal clean build 4's byte for byte, so the
+  build repeats exactly at eight threads, and the figures in
+  `runs/signoff.csv` stand (sign-off's record check passes at all four).
 
 | configuration | build | verdict | open |
 |---|---|---|---|
-| `amq_slice` (base, 925.9 ps) | clean build 4 | SIGNOFF PASS, 28 checks; `--release` PASS, 29 with the lock | none |
-| `amq_slice_eco` (888.9 ps) | clean build 4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
-| `amq` (base) | clean build 4 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
-| `amq_eco` | clean build 4 | SIGNOFF PASS, 30 checks; `--release` PASS, 31 | none |
+| `amq_slice` (base, 925.9 ps) | clean build 5 | SIGNOFF PASS, 28 checks; `--release` PASS, 29 with the lock | none |
+| `amq_slice_eco` (888.9 ps) | clean build 5 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
+| `amq` (base) | clean build 5 | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | none |
+| `amq_eco` | clean build 5 | SIGNOFF PASS, 30 checks; `--release` PASS, 31 | none |
 
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 `a0bba83` in 15 min 0 s (run on this machine), and the CI service's last
-run passed on `e98427d` in 20 min 20 s.
+run passed on `5e964e0` in 12 min 5 s.
 
 ## Targets and results
 
 Base is the 1.08 GHz build (925.9 ps), ECO its 1.125 GHz timing ECO (888.9
-ps, record "Timing ECO, round 1"). Every figure comes from clean build 4 (see
-Status) and the run or check named in the last column; "model" figures come
+ps, record "Timing ECO, round 1"). Every figure comes from clean build 5 of
+commit `5e964e0` (see Status; clean build 4 gave the same figures on the same
+databases) and the run or check named in the last column; "model" figures come
 from the transaction model.
 
 | target | specification | base, 925.9 ps | ECO, 888.9 ps | build, run |
 |---|---|---|---|---|
-| slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 4, sign-off slack |
-| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +14.8 ps at SS, hold +5.1 ps (pass) | 4, sign-off slack |
-| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | 4, `make flat`, `make flat-eco` |
-| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 4, sign-off bench; `make model` |
-| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 4, `make latency`; runs/latency_under_load.rst |
-| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 4, sign-off size |
-| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells); top 158 of 26,542 (0.595%) | 4, `make eco-count` |
-| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 4, sign-off goals |
-| slice utilization | 53% routed | 53.33% (`make targets`) | the same | 4, `make targets` |
-| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 11.16%, top 3.54%, 9.50% in all | 4, `make targets`, `make targets-eco` |
-| channels between slices | at most 12 um | 10.01 um | frozen | 4, `make targets` |
-| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass) | frozen; sign-off clocks pass | 4, `make clock-check`, sign-off clocks |
-| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included; clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 545.1 ps, skew 63.7 ps at SS, flat (pass); sign-off clocks pass | 4, `make flat`, `make flat-eco`, `make clock-check`, sign-off clocks |
-| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 4, sign-off electrical |
-| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) | both levels added VDD 1.82%, VSS 1.79% | 4, sign-off ir, `make targets`, `make targets-eco` |
-| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 4, sign-off |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels, the ECO top on the ECO slice's abstract (sign-off macros passes) | 4, `make signoff`'s build steps (`make views`) |
-| bench, coverage, mutants | sign-off bars | all runs pass; mutants 100% (slice, control 90%) and 96.7% (top) | the same | 4, sign-off bench, coverage, mutants |
-| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | 4, `make scan-check` |
+| slice setup and hold | slack at least 0 at every corner, both modes | setup +31.8 ps at SS, hold +6.1 ps at FF (pass) | setup +14.0 ps at SS, hold +6.0 ps (pass) | 5, sign-off slack |
+| top setup and hold | the same | setup +16.6 ps at SS, hold +5.0 ps (pass) | setup +14.8 ps at SS, hold +5.1 ps (pass) | 5, sign-off slack |
+| flat timing across both levels | the same, every corner and mode | setup +25.6 ps at SS, hold +14.4, +5.0 and +9.7 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | setup +14.0 ps at SS, hold +15.4, +5.1 and +10.3 ps at SS, FF and TT in func mode; shift passes at every corner (pass) | 5, `make flat`, `make flat-eco` |
+| throughput | 3.5 messages per cycle | 3.87 (bench `workload`), 3.82 (transaction model) | in cycles, unchanged | 5, sign-off bench; `make model` |
+| ingress to SRAM write | 8 cycles | isolated messages at most E+6; under load at 3.5 per cycle mean E+9.8, maximum E+598 (missed; the bound holds only under the condition in the interface specification, Pipeline and latency) | in cycles, unchanged | 5, `make latency`; runs/latency_under_load.rst |
+| slice and top cells | about 20,000 and 17,000 (locked ceilings twice that) | 20,259 and 18,701 after synthesis | unchanged netlist | 5, sign-off size |
+| ECO changes per round | at most 4% of a level's instances | n/a | slice 240, 1.01% (limit 951 cells); top 158 of 26,542 (0.595%) | 5, `make eco-count` |
+| die area | slice at most 13,300 um2, top 93,300 um2 | 13,266 um2 and 90,584 um2 | frozen | 5, sign-off goals |
+| slice utilization | 53% routed | 53.33% (`make targets`) | the same | 5, `make targets` |
+| SLVT share | at most 32% per level and in all | slice 10.15%, top 2.95%, 8.58% in all | slice 11.16%, top 3.54%, 9.50% in all | 5, `make targets`, `make targets-eco` |
+| channels between slices | at most 12 um | 10.01 um | frozen | 5, `make targets` |
+| slice clock tree | insertion 350 ps, skew 80 ps, clock pin slew 60 ps at TT | insertion 329.9 ps, skew 60.7 ps at SS, clock pin slew 54.3 ps at TT (pass) | frozen; sign-off clocks pass | 5, `make clock-check`, sign-off clocks |
+| clock tree across both levels | insertion 595 ps, skew 100 ps | insertion 544.8 ps, skew 65.3 ps at SS, flat (pass); the top's own check within targets at every corner; sign-off clocks pass, port register skew included; clean build 1: insertion 563.3 ps, skew 74.1 ps | insertion 545.1 ps, skew 63.7 ps at SS, flat (pass); sign-off clocks pass | 5, `make flat`, `make flat-eco`, `make clock-check`, sign-off clocks |
+| slew | 320 ps | slice: none over (pass); top: none over (pass) | slice: pass; top: pass | 5, sign-off electrical |
+| static IR drop | 3% per rail (0.6% slice, 2.4% top) | both levels added VDD 1.76% (slice 0.26%), VSS 1.73% (slice 0.28%) | both levels added VDD 1.82%, VSS 1.79% | 5, sign-off ir, `make targets`, `make targets-eco` |
+| routing and decks | no overflow, no DRC or LVS error | routing, drc, lvs pass at both levels | routing, drc, lvs, frozen and equiv pass at both levels | 5, sign-off |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC | built at both levels | built at both levels, the ECO top on the ECO slice's abstract (sign-off macros passes) | 5, `make signoff`'s build steps (`make views`) |
+| bench, coverage, mutants | sign-off bars | all runs pass; mutants 100% (slice, control 90%) and 96.7% (top) | the same | 5, sign-off bench, coverage, mutants |
+| scan | every flop but the synchronizer's first stage on a chain | every chain of both levels shifts its full length exactly (slice 4 chains of 1,259 to 1,260 flops, top 3 core chains of 1,401 to 1,402 and a fabric chain of 187), and the scan pin proof holds at both levels (pass; in clean build 1 the top's proof failed on `scan_out[17]`) | n/a (the ECO changes no flop) | 5, `make scan-check` |
 
 ## What is closed and what is open
 
@@ -102,29 +99,28 @@ and modes, the flow of both levels to GDS and views, the outline goals of
 both levels, the top's supply drop (record "Top IR drop"), the repair on
 extracted parasitics after routing at both levels (record "Top repair after
 routing"), the ECO flow (record "Timing ECO, round 1"). Both levels in both
-revisions are built from a clean checkout and signed off, with `--release`
-too (clean build 4). Also closed: the integration notes (doc/integration.rst) and the
+revisions are built by one uninterrupted `make signoff` from a clean
+checkout and signed off, with `--release` too (clean build 5, release 1.0). Also closed: the integration notes (doc/integration.rst) and the
 project's own checks (scan shift and the scan pin proof, the four-state reset
 check, the latency harness and its wait accounting, the clock tree check,
 flat timing, the target checks, the ECO change count), each seen to fail on a
 bad input.
 
-Open, each with its figure in `signoff/pending` where sign-off or an own
-check still misses:
+Open, with its figure in `signoff/pending`, as the one requirement that
+release 1.0 does not meet:
 
-* one uninterrupted `make signoff` from a clean checkout: clean build 4 ran
-  in three invocations in one clone (the ECO top's stream fault, fixed in
-  `a0bba83`, then a full disk), clean build 3 was stopped at the top, clean
-  build 2 stopped at the top (out of memory, then out of time), and clean
-  build 1 ran in two parts; release 1.0 is marked after that run;
-* latency under load (the 8-cycle bound holds only under the condition in the
-  interface specification).
+* latency under load: under the workload at 3.5 messages per cycle the mean
+  from acceptance to SRAM write is E+9.8 and the maximum E+598, against the
+  requirement's 8 cycles; the 8-cycle bound holds only under the condition in
+  the interface specification (Pipeline and latency); most messages wait at
+  the merge, which appends one message per slice per cycle, and the tail
+  waits on full segments behind the flush (runs/latency_under_load.rst).
 
 Surviving mutants: clean builds 1 and 2 left 3 of 30 "all" and 5 of 20
 control mutants alive in the slice and 1 of 30 in the top. With the bench's
 `+test=segments` and stronger pick-order check (record "Surviving mutants"),
 clean build 3's slice runs killed 30 of 30 and 18 of 20, and the trial top's
-29 of 30 (clean build 4, on the same databases: the same) (runs/excerpts/bench_mutants.txt has the runs of `--only
+29 of 30 (clean builds 4 and 5, on the same databases: the same) (runs/excerpts/bench_mutants.txt has the runs of `--only
 bench,coverage,mutants`, which also gave 20 of 20 control at the top). Still
 alive: the top's lane stream slot
 reset value and the slice's intake entry 15 clock gate enable, both
@@ -138,12 +134,11 @@ congested (record "Slice outline at 53%"); the tree, global-route and view
 stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
-its pins in the north-west corner, not inside the 12 um west strip; from clean
-build 4's step times, a `make signoff` takes about 4 h 30 min on an idle
-machine (an estimate, since no invocation ran every step: slice 1 h 40 min,
-its clock tree stage 49 min, top 1 h 40 min, ECO top about 30 min, the top's
-sign-off runs about 20 min each), and it writes about 11 GB into `build/`; the machine's disk, shared with other builds,
-filled up during clean build 4; a top
+its pins in the north-west corner, not inside the 12 um west strip; a
+`make signoff` takes 4 h 49 min on an idle machine (clean build 5: slice 1 h 37
+min, top 1 h 56 min, ECO top 45 min, the top's sign-off runs 21 to 25 min)
+and writes about 12 GB into `build/`; the machine's disk, shared with other
+builds, filled up during clean build 4; a top
 detailed route (about 20 GB) beside other large runs exceeds the machine's
 48 GB; the top's tree stage still aims its delay chains on placement
 estimates, and the post-route stage corrects what routing moved by more than
@@ -169,7 +164,7 @@ the four slice clock pins up to 1.9 ps after the plan's 245 ps share at SS
 | `make eco` | the 888.9 ps ECO of both levels from their routed base databases (`eco/Makefile`) |
 | `make eco-count` | cells that each ECO round changed, from its sign-off report, against 4% of the level's instances |
 | `make flat-eco`, `make targets-eco` | flat timing and the target checks on the ECO's sign-off outputs |
-| `make signoff` | both levels to GDS and views, the ECO of both, `signoff` on the four configurations, then every own check and the headroom report, two steps at a time (`SIGNOFF_JOBS`); each step's times and status in `build/status` (hours; outside CI) |
+| `make signoff` | both levels to GDS and views, the ECO of both, `signoff` on the four configurations, then every own check and the headroom report, two steps at a time (`SIGNOFF_JOBS`); each step's times and status in `build/status` (4 h 49 min in clean build 5; outside CI) |
 | `openroad -python -exit flow/route_detours.py DB.odb` | nets whose global-route guides run far beyond their pins' half perimeter (a report) |
 
 The project needs these tools: `signoff` (the machine's sign-off command,
