@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: v11-src ci function early latency long-bench scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
+.PHONY: ci function early latency long-bench scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
 
 # the CI test command
 ci: function latency x-check
@@ -40,18 +40,6 @@ targets:
 
 model:
 	$(MAKE) -C model model
-
-# Release 1.1 sources: a copy of the 1.0 sources with the patches in eco/v11 applied. The copy is
-# made again whenever a source or a patch changes.
-V11_SRC := build/v11/src
-V11_DIRS := rtl sim tb model constraints tests
-v11-src: $(V11_SRC)/.applied
-$(V11_SRC)/.applied: $(shell find $(V11_DIRS) eco/v11 -type f 2>/dev/null | sort)
-	rm -rf $(V11_SRC)
-	mkdir -p $(V11_SRC)
-	cp -a $(V11_DIRS) $(V11_SRC)/
-	for patch in $(sort $(wildcard eco/v11/*.patch)); do patch -p1 -s --no-backup-if-mismatch -d $(V11_SRC) < $$patch || exit 1; done
-	touch $@
 
 # The top is placed against views of the placed slice until the slice routes.
 VIEW_CHECKPOINT ?= 3_place.odb

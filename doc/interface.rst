@@ -9,11 +9,6 @@ ports of its partition ``amq_slice``, with enough detail to verify the design
 from it. Cycles are ``clk`` cycles unless stated. Edge E is the ``clk`` edge at
 which ``prod_valid[i]`` and ``prod_ready[i]`` are both sampled high.
 
-Release 1.1 adds the FLUSH register and the slice input ``cfg_flush``. Every
-rule below holds for both releases, and the parts marked "release 1.1" hold
-only for that release. In release 1.0, FLUSH is an unused offset and reads
-zero.
-
 Message format
 --------------
 
@@ -182,12 +177,10 @@ offset   name             access  reset        description
 0x14     EVT_MASK         RW      0x0000_0000  bits 8:0, one enables the event
 0x18     IRQ              RW1A    0x0000_0000  bit 0 is the interrupt's state; write one to
                                                acknowledge
-0x1C     FLUSH            WO      0x0000_0000  bits 3:0, one per class; write one to flush the
-                                               class's segments in every slice (release 1.1)
 =======  ===============  ======  ===========  ===============================================
 
-Bits above those listed read zero and ignore writes. FLUSH always reads zero.
-A TIMEOUT of zero turns age flushing off for that class.
+Bits above those listed read zero and ignore writes. A TIMEOUT of zero turns
+age flushing off for that class.
 
 ======  ==================================================
 bit     event
@@ -242,44 +235,6 @@ fabric value at once. The core's copy changes in one cycle, at most about
 eight ``hclk`` cycles after the write, and keeps its old values until then. A
 new value applies from the next age check of each segment (see Age flush).
 
-Flush requests (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A write of FLUSH with bit c set asks every slice to flush each segment of
-class c that holds at least one message when the request takes effect. The
-request takes effect at one ``clk`` edge, at which it is applied in all four
-slices at once. The segments that it marks are fixed at that edge: a segment
-that is empty there, or receives its first message later, is not marked. A
-write of zeros does nothing. The request works whatever the TIMEOUT of the
-class, zero included, and does not wait for the age checks. Slice Flush gives
-how marked segments are picked.
-
-The request crosses to the core by a request and acknowledge handshake, as
-the TIMEOUT word does, with its own request, acknowledge and 4-bit word. Let
-W be the ``hclk`` edge that ends the data phase of the write.
-
-* At W the written bits are added to a 4-bit pending mask.
-* A transfer starts at an ``hclk`` edge when the mask is not zero, no transfer
-  is in progress, the fabric sees the core out of reset, and the fabric reset
-  was released at least two cycles before. At that edge the mask moves to the
-  word that the transfer holds, and the mask keeps only bits written at that
-  same edge. With no transfer in progress a transfer starts at W+1.
-* The core takes the word at the ``clk`` edge P at which its synchronized
-  request is first seen high, which is the third ``clk`` edge after the
-  start (the fourth where the request rises close to a ``clk`` edge). The top's pulse register then drives the word on ``cfg_flush`` of
-  all four slices for the one cycle after P.
-* Each slice registers ``cfg_flush`` at P+1, and the request takes effect at
-  P+2. The picker can pick a marked segment at P+3.
-
-A request therefore takes effect within one ``hclk`` cycle and five ``clk``
-cycles of W when no transfer is in progress (7.1 ns at 1.08 GHz), one
-``clk`` cycle more where the request rises close to a ``clk`` edge. Bits
-written while a transfer is in progress are merged into one further
-transfer, which starts when the handshake has ended, so no written bit is
-lost. Such a write takes effect within 10 ``hclk`` cycles and 14 ``clk``
-cycles of W. Writes to the TIMEOUT registers and to FLUSH have separate
-handshakes, so one never delays the other.
-
 Clocks and resets
 -----------------
 
@@ -312,15 +267,6 @@ staging slot and credit counter. Messages held at that time are lost, and
 values are sent to the core again after the release. Core events whose
 handshake has not started are lost.
 
-In release 1.1 a core reset also clears the top's FLUSH pulse register, the
-slices' ``cfg_flush`` input registers and every forced mark, so a request
-that has reached the core but not yet taken effect is lost with the
-messages. A FLUSH request that the core has not taken stays in the fabric. No
-transfer starts while the fabric sees the core in reset, and a request
-already raised is taken once the core leaves reset. It then marks the
-segments that hold messages at the edge where it takes effect, all of which
-arrived after the reset.
-
 On release, the synchronizer output rises at the second ``clk`` edge after
 ``rst_n`` rises, and the core logic leaves reset at the fifth. ``prod_ready`` and
 ``crd_ready`` rise at the sixth edge. A message offered in the first cycle that
@@ -351,12 +297,6 @@ handshake is in progress when ``hresetn`` is asserted is recorded after the
 release if its flag is still up, subject to the reset mask (which disables
 every event). The core side keeps running.
 
-In release 1.1 a fabric reset clears the pending FLUSH bits and drops a
-FLUSH request without its acknowledge. A transfer that had started takes
-effect once if the core saw its request before it fell, and otherwise not at
-all. It never takes effect twice or with part of its word, because the word
-does not change while the request is up.
-
 Both resets
 ~~~~~~~~~~~
 
@@ -370,9 +310,7 @@ Test
 With ``test_mode`` high, the core logic takes its reset straight from ``rst_n``
 (no synchronizer), and ``scan_en`` forces every clock gate open. In
 functional use both are low. Every flop but the two core reset synchronizer
-flops is a scan flop with a synchronous reset. In release 1.1 the FLUSH
-request, acknowledge, pending mask, pulse register and forced marks are
-reset, and the word held during a transfer is not (as the TIMEOUT word).
+flops is a scan flop with a synchronous reset.
 
 Pipeline and latency
 --------------------
@@ -467,7 +405,6 @@ port                       dir   description
 ``fl_data[63:0]``          out   the message
 ``fl_credit``              in    one pulse returns one staging slot
 ``cfg_timeout[63:0]``      in    TIMEOUT3 to TIMEOUT0, 16 bits each, class 0 in 15:0
-``cfg_flush[3:0]``         in    release 1.1: one-cycle flush request, one bit per class
 ``evt_timeout``            out   one-cycle pulse when a segment opens for a flush by age
 ``evt_overflow``           out   high in each cycle (one cycle late) in which an intake
                                  entry waits on a full segment
@@ -556,22 +493,6 @@ The slice holds 8 slot credits after reset and gets one back on each
 
 ``evt_timeout`` pulses when a segment that was picked because it aged opens.
 
-In release 1.1 a segment can also be marked forced. At the edge two cycles
-after ``cfg_flush[c]`` is high, every segment of class c whose count is not
-zero in the cycle that ends at that edge, and which does not open at that
-edge, is marked. A message written at that edge does not count. A forced
-segment is ready, and the picker treats it exactly as an aged segment: it
-goes in the round order of aged picks and in the run of four, and a segment
-that is full and forced counts as full. The mark is cleared when the segment
-opens. Until the pick, a forced segment takes messages as before, and they
-leave with it. A segment that is open and being read when the request takes
-effect is marked only if messages were appended to it since it opened, and
-it is picked again once it has closed, since only one segment of a class can
-be open. ``evt_timeout`` then pulses only when a segment that was picked as
-aged opens with its age flag set, that is, when it reached the TIMEOUT of its
-class at an age check before it opened. A segment picked only because it was
-forced fires no event, and there is no event for a forced flush.
-
 Staging and egress
 ~~~~~~~~~~~~~~~~~~
 
@@ -609,20 +530,4 @@ TIMEOUT write during a transfer                        register updated at once;
 producer message for a slice whose intake is full      waits in the ingress buffer; a younger
                                                        message for another slice may pass it
 two producers' messages for one segment at one edge    the lower producer number is written first
-FLUSH write during a FLUSH transfer (1.1)              bits merged into one further transfer; no bit
-                                                       is lost
-FLUSH and TIMEOUT writes close together (1.1)          separate handshakes; each takes effect as it
-                                                       would alone, in either order
-FLUSH taking effect on an empty segment (1.1)          not marked; a message written at that edge
-                                                       does not count
-FLUSH taking effect as its segment opens (1.1)         not marked; its messages leave with the
-                                                       opening
-FLUSH and the segment's age check at one edge (1.1)    both flags set; the segment is picked as aged
-                                                       and ``evt_timeout`` pulses at its opening
-FLUSH on a full segment (1.1)                          marked; picked as full; no event
-FLUSH on a picked segment waiting to open (1.1)        marked, and the mark is cleared at the opening
-FLUSH on a segment being read (1.1)                    marked if appended to since it opened; picked
-                                                       again after it closes
-FLUSH with no slot credit (1.1)                        marked segments wait for a credit, as any
-                                                       ready segment
 =====================================================  ==============================================
