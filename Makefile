@@ -2,10 +2,10 @@
 SHELL := /bin/bash
 JOBS ?= 8
 
-.PHONY: ci function early latency long-bench scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
+.PHONY: ci function early latency grt-overflow long-bench scan-check x-check model place views signoff targets flat clean signoff-slice signoff-top clock-check headroom eco signoff-slice-eco signoff-top-eco eco-count flat-eco targets-eco
 
 # the CI test command
-ci: function latency x-check
+ci: function latency x-check grt-overflow
 	$(MAKE) -C flow ci
 	$(MAKE) early
 
@@ -22,6 +22,10 @@ early:
 
 latency:
 	tests/latency/run
+
+# the global-route stage's overflow count on good and bad routes
+grt-overflow:
+	tests/grt_overflow/run
 
 # bench runs beyond the sign-off bench's budget of a run (the age counter's wrap)
 long-bench:

@@ -78,7 +78,7 @@ $(call stage,$(1),3_2_scan,3_1_global_place.odb,scan_chains.tcl)
 $(call stage,$(1),3_3_repair_design,3_2_scan.odb,repair_design.tcl)
 $(call stage,$(1),3_place,3_3_repair_design.odb,repair_timing.tcl)
 $(call stage,$(1),4_1_cts,3_place.odb,cts_$(1).tcl,$($(1)_CTS_EXTRA),,flow/scan_restitch.tcl)
-$(call stage,$(1),5_1_grt,4_1_cts.odb,global_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_enable_tree.tcl)
+$(call stage,$(1),5_1_grt,4_1_cts.odb,global_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_enable_tree.tcl flow/grt_overflow.tcl)
 $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,,THREADS=$(ROUTE_THREADS))
 $(call stage,$(1),5_3_post_route,5_2_route.odb,post_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_out_paths.tcl flow/clock_rebalance.tcl)
 $(call stage,$(1),6_1_fill,$(ROUTED_$(1)),fill.tcl,,ROUTED=$(ROUTED_$(1)),,$(ROUTED_$(1)))

@@ -32,8 +32,10 @@ foreach port [list $scan_en_port test_mode] { set_case_analysis 0 [get_ports $po
 
 # The route is kept even with overflow, so that the congestion report can be read; the count of
 # overflowed gcells goes to the stage's summary and detailed routing refuses to start on any.
+source flow/grt_overflow.tcl
 pin_access
-file delete -force $build/reports/congestion.rpt
+file delete -force $build/reports/congestion.rpt $build/reports/congestion_repair_design.rpt \
+  $build/reports/congestion_repair_timing.rpt
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
@@ -64,7 +66,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percen
 set_dont_use [get_lib_cells $hold_delay_cells]
 if {[llength $slice_clock_pins]} { set_clock_uncertainty -hold $clock_hold_uncertainty $slice_clock_pins }
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+set last_route_start [clock seconds]
+tee -variable last_route_messages {
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -76,12 +81,7 @@ report_tns
 global_connect
 
 # overflow left by the last incremental route
-set overflowed 0
-if {[file exists $build/reports/congestion_repair_timing.rpt]} {
-  set report [open $build/reports/congestion_repair_timing.rpt]
-  set overflowed [regexp -all {violation type} [read $report]]
-  close $report
-}
+set overflowed [route_overflow $last_route_messages $build/reports/congestion_repair_timing.rpt $last_route_start]
 set summary [open $build/reports/grt_summary.txt w]
 puts $summary "overflowed_gcells $overflowed"
 close $summary

@@ -290,20 +290,16 @@ module amq_lane
   logic                 egress_last;
   logic [WORD_BITS:0]   egress_length;
 
+  // The whole header is cleared with the valid bit, by the port reset, so that a
+  // lane byte with its valid bit low is zero in every cycle, reset included.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       egress_valid <= 1'b0;
-    end else begin
-      egress_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
       egress_first <= 1'b0;
       egress_last <= 1'b0;
       egress_length <= '0;
     end else begin
+      egress_valid <= read_valid;
       egress_first <= read_valid && read_first;
       egress_last <= read_valid && read_last;
       egress_length <= read_valid ? read_length : '0;
