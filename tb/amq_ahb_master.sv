@@ -30,11 +30,8 @@ module amq_ahb_master
   realtime irq_rise_time = 0;
   logic irq_last = 0;
 
-  // Data phase of a taken read. An address phase at the first edge that
-  // samples hresetn high may or may not be taken, so hrdata is not judged
-  // after it.
+  // data phase of a taken read
   bit read_phase = 0;
-  bit unsure_phase = 0;
   logic reset_last = 0;
 
   // first edge that samples hresetn high after it was low
@@ -160,13 +157,12 @@ module amq_ahb_master
       end
       if (hreadyout !== 1'b1 || hresp !== 1'b0)
         fail($sformatf("hclk edge %0d: hreadyout %b hresp %b", edge_count, hreadyout, hresp));
-      if (!read_phase && !unsure_phase && hrdata !== 32'h0)
+      if (!read_phase && hrdata !== 32'h0)
         fail($sformatf("hclk edge %0d: hrdata %h outside the data phase of a read", edge_count, hrdata));
     end
     if (hresetn === 1'b1 && reset_last !== 1'b1)
       release_edge = edge_count;
-    read_phase = hsel && htrans[1] && hready && !hwrite && hresetn === 1'b1 && reset_last === 1'b1;
-    unsure_phase = hresetn === 1'b1 && reset_last !== 1'b1;
+    read_phase = hsel && htrans[1] && hready && !hwrite && hresetn === 1'b1;
     reset_last = hresetn;
     irq_last = irq;
     edge_count <= edge_count + 1;

@@ -213,13 +213,13 @@ module amq_nic
       if (egr_valid !== (egr_hdr[31] | egr_hdr[23] | egr_hdr[15] | egr_hdr[7]))
         fail($sformatf("cycle %0d: egr_valid %b with lane valid bits %b%b%b%b", cycle, egr_valid,
                        egr_hdr[31], egr_hdr[23], egr_hdr[15], egr_hdr[7]));
-      // The header flops behind the valid bit are reset an edge later, so
-      // an idle header is judged only outside a core reset.
+      // idle lane bytes, core reset included
       for (int s = 0; s < LANES; s++)
         if (egr_hdr[8*s+7] === 1'b1)
           check_word(s, egr_hdr[8*s +: 8], egr_data[64*s +: 64]);
-        else if (rst_n === 1'b1 && egr_hdr[8*s +: 7] !== 7'd0)
-          fail($sformatf("cycle %0d: lane %0d header %b with its valid bit low", cycle, s, egr_hdr[8*s +: 8]));
+        else if (egr_hdr[8*s +: 8] !== 8'h00)
+          fail($sformatf("cycle %0d: lane %0d header %h with its valid bit low (rst_n %b)", cycle, s,
+                         egr_hdr[8*s +: 8], rst_n));
 
       // the return on the port is taken only where crd_ready is high
       if (ready && drive_valid) begin

@@ -179,10 +179,9 @@ module amq_tb;
           reset_low_edge = cycle;
         end
         if (cycle >= reset_low_edge + 4)
-          if (prod_ready !== 8'h00 || crd_ready !== 1'b0 || egr_valid !== 1'b0 ||
-              {egr_hdr[31], egr_hdr[23], egr_hdr[15], egr_hdr[7]} !== 4'b0000)
-            fail($sformatf("cycle %0d: core reset since edge %0d: prod_ready %h crd_ready %b egr_valid %b",
-                           cycle, reset_low_edge, prod_ready, crd_ready, egr_valid));
+          if (prod_ready !== 8'h00 || crd_ready !== 1'b0 || egr_valid !== 1'b0 || egr_hdr !== 32'h0)
+            fail($sformatf("cycle %0d: core reset since edge %0d: prod_ready %h crd_ready %b egr_valid %b egr_hdr %h",
+                           cycle, reset_low_edge, prod_ready, crd_ready, egr_valid, egr_hdr));
         if (cycle >= reset_low_edge + 5 && prod_busy !== 8'h00)
           fail($sformatf("cycle %0d: prod_busy %h in core reset", cycle, prod_busy));
       end else begin
@@ -345,11 +344,13 @@ module amq_tb;
     end
   endtask
 
-  // core reset of 'length' clk cycles, asserted just after an edge
-  task automatic core_reset(int length = 16, bit offer_during = 1);
+  // Core reset of 'length' clk cycles, asserted just after an edge. With
+  // 'now' set, the caller is already in the drive window after that edge.
+  task automatic core_reset(int length = 16, bit offer_during = 1, bit now = 0);
     int p;
     longint accepted_before;
-    edges(1);
+    if (!now)
+      edges(1);
     rst_n = 0;
     ready_edge = -1;
     edges(length > 8 ? 8 : length);
@@ -2134,7 +2135,7 @@ module amq_tb;
   task automatic fabric_reset_access();
     realtime fired;
     logic [31:0] data;
-    string outcome;
+    longint sampled;
     int errors_before;
     errors_before = errors;
     write_reg(REG_TIMEOUT0, 32'h1234);
@@ -2171,17 +2172,28 @@ module amq_tb;
                      u_ahb.read_data[6], u_ahb.read_data[7], irq));
 
     // An address phase sampled at the edge that first samples hresetn high
-    // comes from a master that is still in reset by AHB's rules, and the
-    // specification does not settle it, so its outcome is only printed.
+    // is taken, a write as well as a read.
     fabric_reset(2);
     u_ahb.add(REG_TIMEOUT0 + 8, 1, 32'h4321);
     u_ahb.run(1);
-    if (u_ahb.address_edge[0] != u_ahb.release_edge)
-      fail($sformatf("write at the releasing edge sampled at hclk edge %0d, release at edge %0d", u_ahb.address_edge[0],
+    sampled = u_ahb.address_edge[0];
+    if (sampled != u_ahb.release_edge)
+      fail($sformatf("write at the releasing edge sampled at hclk edge %0d, release at edge %0d", sampled,
                      u_ahb.release_edge));
     read_reg(REG_TIMEOUT0 + 8, data);
-    outcome = (data == 32'h4321) ? "taken" : "ignored";
-    $display("note: a write sampled at the hclk edge that first samples hresetn high was %s", outcome);
+    if (data !== 32'h4321)
+      fail($sformatf("write sampled at hclk edge %0d, the first that samples hresetn high, not taken: TIMEOUT2 reads %h",
+                     sampled, data));
+
+    fabric_reset(2);
+    u_ahb.add(REG_TIMEOUT0 + 8, 0, 0);
+    u_ahb.run(1);
+    if (u_ahb.address_edge[0] != u_ahb.release_edge)
+      fail($sformatf("read at the releasing edge sampled at hclk edge %0d, release at edge %0d", u_ahb.address_edge[0],
+                     u_ahb.release_edge));
+    if (u_ahb.read_data[0] !== TIMEOUT_RESET)
+      fail($sformatf("read sampled at hclk edge %0d, the first that samples hresetn high, returned %h, expected %h",
+                     u_ahb.address_edge[0], u_ahb.read_data[0], TIMEOUT_RESET));
 
     fabric_reset(2);
     u_ahb.add(REG_TIMEOUT0 + 12, 0, 0);
@@ -2189,7 +2201,7 @@ module amq_tb;
     check_first_phase("read after a fabric reset");
     if (u_ahb.read_data[0] !== TIMEOUT_RESET)
       fail($sformatf("read in the first address phase after the fabric reset: %h", u_ahb.read_data[0]));
-    report_case("R6", errors_before, "write and read sampled at the hclk edge after the first that samples hresetn high");
+    report_case("R6", errors_before, "write and read sampled at the first hclk edge that samples hresetn high and at the edge after it");
   endtask
 
   task automatic test_regs();
@@ -2321,6 +2333,97 @@ module amq_tb;
     u_nic.stalled[dest] = 0;
     wait_segment_empty(segment, 300, what);
     report_case("D2", errors_before, "8 words kept in the NIC across a core reset, 8 granted after it, 8 of 16 sent before it drained");
+  endtask
+
+  // Every lane is inside a full segment when rst_n falls, with the credits
+  // for all of it, so that each lane byte is busy up to the third edge. The
+  // NIC model judges the idle bytes at every edge, this reset included.
+  task automatic egress_header_reset();
+    int dests [$];
+    int classes [$];
+    int position [LANES];
+    int guard;
+    int errors_before;
+    bit found;
+    bit sending;
+    logic [7:0] hdr;
+    string what;
+    errors_before = errors;
+    what = "core reset with every lane inside a 16-word segment";
+    quiet();
+
+    // four segments a lane, each to its own destination
+    for (int s = 0; s < LANES; s++)
+      for (int k = 0; k < 4; k++) begin
+        int dest;
+        int cls;
+        dest = 16 * s + 3 * k + 1;
+        cls = below(CLASSES);
+        for (int c = 0; c < CLASSES && u_sb.outstanding_segment[dest * CLASSES + cls] != 0; c++)
+          cls = (cls + 1) % CLASSES;
+        dests.push_back(dest);
+        classes.push_back(cls);
+      end
+    guard = 0;
+    do begin
+      found = 1;
+      foreach (dests[k])
+        if (u_nic.credit[dests[k]] != u_nic.capacity[dests[k]])
+          found = 0;
+      if (!found) begin
+        edges(1);
+        guard++;
+      end
+    end while (!found && guard < 200);
+    if (!found)
+      fail($sformatf("%s: credits not all granted after %0d cycles", what, guard));
+
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < LANES; s++)
+        for (int m = 0; m < 16; m++)
+          u_prod.push(m % PRODUCERS, dests[4 * s + k], classes[4 * s + k]);
+
+    // A lane counts once its word is at least the second of the segment and
+    // three more follow, so that it still sends at the third edge.
+    for (int s = 0; s < LANES; s++)
+      position[s] = 0;
+    guard = 0;
+    do begin
+      edges(1);
+      guard++;
+      found = 1;
+      for (int s = 0; s < LANES; s++) begin
+        hdr = egr_hdr[8*s +: 8];
+        if (hdr[7] === 1'b1)
+          position[s] = hdr[6] ? 1 : (position[s] > 0) ? position[s] + 1 : 0;
+        sending = hdr[7] === 1'b1 && hdr[4:0] == 5'd16 && position[s] >= 2 && position[s] <= 13;
+        if (!sending)
+          found = 0;
+      end
+    end while (!found && guard < 400);
+    if (!found) begin
+      fail($sformatf("%s: the four lanes were never inside a segment together in %0d cycles", what, guard));
+      return;
+    end
+    $display("%s: rst_n falls after edge %0d, lane words %0d %0d %0d %0d of 16, egr_hdr %h", what, last_edge(),
+             position[0], position[1], position[2], position[3], egr_hdr);
+
+    // still sending after the first two edges, all clear after the third
+    fork
+      core_reset(16, 0, 1);
+      begin
+        for (int k = 1; k <= 3; k++) begin
+          edges(1);
+          if (k < 3 && {egr_hdr[31], egr_hdr[23], egr_hdr[15], egr_hdr[7]} !== 4'b1111)
+            fail($sformatf("%s: egr_hdr %h after edge %0d of the reset, a lane stopped early", what, egr_hdr, k));
+          if (k == 3 && (egr_hdr !== 32'h0 || egr_valid !== 1'b0))
+            fail($sformatf("%s: egr_hdr %h egr_valid %b after the third edge of the reset", what, egr_hdr,
+                           egr_valid));
+        end
+      end
+    join
+    report_case("egress header", errors_before,
+                "core reset of 16 cycles with all four lanes inside a 16-word segment, idle lane bytes zero at every edge");
   endtask
 
   // the destination granted in the first cycle of crd_ready takes a whole
@@ -2482,6 +2585,7 @@ module amq_tb;
   task automatic test_reset();
     first_grant_delivery();
     nic_across_reset();
+    egress_header_reset();
 
     // core reset alone in mid-traffic, with the registers kept
     set_timeouts(200, 200, 200, 200);
