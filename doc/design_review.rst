@@ -73,7 +73,8 @@ Findings
      - An AHB write right after the release of ``hresetn`` was dropped by a
        fabric reset synchronizer.
      - ``hresetn`` is used directly as a synchronous reset, as AHB requires.
-     - ``regs``
+     - ``regs``: a write and a read sampled at the first ``hclk`` edge that
+       samples ``hresetn`` high, and at the edge after it
    * - R7
      - high
      - The kit's only flop with clear or preset has no scan twin, so flops with
@@ -106,16 +107,16 @@ Findings
      - Sizing the slice from placed area left it over 53% once taps, hold
        buffers, the tree and the ECO rounds were added.
      - The core is sized from the expected routed area with an ECO reserve.
-     - ``tests/targets/run``; on the global-route database the slice reads
-       46.0%, under the 53% target, so the outline now errs the other way
-       (listed in signoff/pending)
+     - ``make targets``: the routed slice reads 53.33% against the 53%
+       target (clean build 5)
    * - R12
      - medium
      - Two SRAM columns face each other across every channel, and scaling the
        kit's point-source drop gave about 3.7% at the top.
      - Sources under each bump pad, wider straps over the SRAM column pairs,
        and the limit shared as 0.6% in the slice and 2.4% at the top.
-     - top IR run (not run yet: it needs the routed slice's GDS)
+     - sign-off's ir check at both levels and ``make targets`` for the sum
+       (run record "Top IR drop"; clean build 5)
    * - R13
      - note
      - The kit's 256x64 model ORs each write into the old word, and the
@@ -157,10 +158,11 @@ Findings
      - The reset synchronizer's output fell at any point of the cycle and
        gated ``prod_ready`` and the core flops directly, so a producer or the
        NIC could see a metastable or torn handshake.
-     - Two more ``clk`` stages make the assertion synchronous. The ready and
-       egress valid flops clear one cycle before the logic behind them, and
-       ``prod_ready`` has no combinational gate.
-     - ``reset``
+     - Two more ``clk`` stages make the assertion synchronous. The ready
+       flops, ``egr_valid`` and the whole egress header clear one cycle before
+       the logic behind them, and ``prod_ready`` has no combinational gate.
+     - ``reset``, with a reset of minimum length while every lane sends a
+       segment; the NIC model judges idle lane bytes in every cycle
    * - D5
      - medium
      - A message for an idle slice waited in the ingress buffer behind one

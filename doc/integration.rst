@@ -29,9 +29,10 @@ level          die (um)                routing layers       supply pins     macr
 =============  ======================  ===================  ==============  =============================
 
 The base build runs the core clock ``clk`` at 925.9 ps (1.08 GHz), and a
-timing ECO on the routed databases raises it to 888.9 ps (1.125 GHz). Neither
-level is signed off. The measured figures of both builds, with the run and
-commit that made each, are in the table "Targets and results" of the README,
+timing ECO on the routed databases raises it to 888.9 ps (1.125 GHz). Both
+levels are signed off at both clocks in clean build 5, the release build (see
+Open items). The measured figures of both builds, with the run and commit
+that made each, are in the table "Targets and results" of the README,
 and the open items in ``signoff/pending``; these notes give the limits and
 what an integrator must do with them, and quote a measured figure only where
 it sets a number the chip must balance.
@@ -194,15 +195,15 @@ each by one ``clk`` period without a hold check, so the chip's constraints can
 treat the two clocks as asynchronous at ``amq``.
 
 ``clk`` enters on the west edge about 31 um above the south edge of the die.
-From there a trunk of ``BUFx16f`` repeaters, at most 70 um apart, runs east
+From there a trunk of ``BUFx16f`` repeaters, at most 90 um apart, runs east
 6 um below the slices to a root under the middle channel, with a buffer
 between each pair of slices and one under each slice clock pin (run record
 "Top clock tree"). The slices stand in the same orientation, so their clock
 pins sit at the same point of each south edge. Inside a slice one tree
 reaches every flop and clock gate, and the SRAM clock pins hang on that tree.
 The top's band trees branch off beside the root, and the top's own flops are
-aimed at the trunk's arrival plus the middle of the slices' own spread, plus
-40 ps. ``hclk`` also enters on the west edge and has its own tree.
+aimed at the trunk's arrival plus the middle of the slices' own spread.
+``hclk`` also enters on the west edge and has its own tree.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -219,44 +220,44 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
    * - figure
      - limit
      - measured
-     - run record
+     - clean build, run record
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
      - 544.8 ps at SS, 351.9 ps at FF, 422.1 ps at TT (base)
-     - "Clean build, fourth run"
+     - 5, "Clean build, fifth run"
    * - ``clk`` skew across the hierarchy
      - 100 ps
      - 65.3 ps at SS, 38.1 ps at FF, 47.1 ps at TT (base)
-     - "Clean build, fourth run"
+     - 5, "Clean build, fifth run"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
      - 243.1 to 246.9 ps at SS over the four pins (routed, extracted): two
        pins over the plan's share by up to 1.9 ps, inside the 595 ps total
-     - "Top port register skew" (views session's extraction, on the same
-       database as clean build 4's)
+     - 5, read in the views session's extraction (in no run record)
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
      - 329.9 ps latest at SS, skew 60.7 ps (slice clock tree check)
-     - "Clean build, fourth run"
+     - 4 and 5, "Clean build, fourth run"
    * - clock pin slew at TT
      - 60 ps
      - slice 54.3 ps; top 38.4 ps
-     - "Clean build, fourth run"
+     - 4 and 5, "Clean build, fourth run"
    * - skew over the port registers at SS (sign-off)
      - 46.3 ps
      - passes at both levels (sign-off clocks)
-     - "Clean build, fourth run"
+     - 5, "Clean build, fifth run"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
      - 239.3 and 17.4 ps at SS, 149.4 and 10.4 ps at FF, 180.8 and 12.1 ps at
        TT
-     - "Clean build, fourth run"
+     - 5; skew at SS in "Top port register skew" (same database), the rest
+       in no run record
 
-The figures come from the fourth clean build (record "Clean build, fourth
-run": ``make signoff`` from a clean clone, whose databases equal those of the
-trials named in it); the fifth (record "Clean build, fifth run", the release
-build) gave the same databases byte for byte and the same figures. At 888.9 ps its ECO top gives 545.1 ps of insertion and
-63.7 ps of skew at SS (flat timing, ``make flat-eco``). The top's flops
+Clean build 5 (record "Clean build, fifth run"), the release build, repeats
+the databases of clean build 4 byte for byte, and its own checks gave the
+same figures. The rows that name both builds are listed only in the fourth
+run's record. At 888.9 ps the ECO top of clean build 5 gives 545.1 ps of
+insertion and 63.7 ps of skew at SS (``make flat-eco``). The top's flops
 are aimed band by band from the routed arrivals of an earlier tree (run
 record "Top clock tree"), and after routing the groups behind delay chains
 that came out more than 20 ps from the median register are moved by whole
@@ -264,9 +265,10 @@ stages (run record "Top port register skew").
 
 Because the port budgets count from the mean arrival at the block's
 registers, that mean is the number to balance the tiles, the NIC and the
-fabric against. In the top's sign-off run the port registers' ``clk``
-arrivals at SS reach 543.9 ps about a mean of 500.5 ps (run record "Top
-repair after routing"). Each Liberty view also carries its level's clock tree latency from
+fabric against. On the top of clean build 5 the clock tree check reaches the
+top's own ``clk`` registers at 502.0 to 544.1 ps at SS (run record "Top port
+register skew", on the same database). Each Liberty view also carries its
+level's clock tree latency from
 the ``clk`` pin at its corner (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top's own tree is balanced against the
 slice's figures in the same way.
@@ -289,8 +291,9 @@ reset          kind                          minimum length                  rel
 =============  ============================  ==============================  ==================================
 
 The two resets may be asserted and released in any order. On assertion of
-``rst_n`` the ready and egress valid flops clear at the third ``clk`` edge and
-the rest of the core at the fourth, and messages held in the block are lost.
+``rst_n`` the ready flops, ``egr_valid`` and the whole header of every lane
+clear at the third ``clk`` edge and the rest of the core at the fourth, and
+messages held in the block are lost.
 ``hresetn`` is timed as an AHB-Lite input (45% of ``hclk``), so it must come
 from an ``hclk`` register. The block bounds ``rst_n`` from its pin by one
 ``clk`` period, since with ``test_mode`` high it reaches the core registers
@@ -306,16 +309,16 @@ low in functional use. Every flop but the two reset synchronizer flops
 (``DFFASRHQNx1``) is a scan flop with a synchronous reset. There are 20
 chains, and shift runs at 10 ns on both clocks.
 
-===========  ==============  ======  ==========================  ====================================
+===========  ==============  ======  ==========================  ========================================
 chains       through         clock   length (flops)              source
-===========  ==============  ======  ==========================  ====================================
-4s to 4s+3   slice s         clk     1,259 (chain 0), 1,260      run record "Slice hold and pins"
-                                     (chains 1 to 3)
-16 to 18     top core        clk     1,401 to 1,402              README (Targets and results),
-                                                                 ``make scan-check`` on the first
-                                                                 routed build
+===========  ==============  ======  ==========================  ========================================
+4s to 4s+3   slice s         clk     1,259 (chain 0), 1,260      clean build 5, scan check: 5,039 scan
+                                     (chains 1 to 3)             flops in equal shares (run record
+                                                                 "Clean build, fifth run")
+16 to 18     top core        clk     1,401 to 1,402              clean build 1, scan check
+                                                                 (``runs/excerpts/flat_and_targets.txt``)
 19           top fabric      hclk    187                         the same
-===========  ==============  ======  ==========================  ====================================
+===========  ==============  ======  ==========================  ========================================
 
 The slice has no reset bypass of its own (its ``test_mode`` pin is unread).
 In test mode the top drives the slice reset from its pin.
@@ -349,16 +352,20 @@ The static drop limit is 3% on each rail, shared as 0.6% inside the slice and
 the two levels add. Each SRAM and each register file counts 2.0 mW in the
 analysis.
 
-==================  ======  ==============  ============================================  =====================================
-budget              limit   at 0.7 V (TT)   measured                                      run record
-==================  ======  ==============  ============================================  =====================================
-slice               0.6%    4.2 mV          0.24%, passes                                 "Top IR drop"
-top                 2.4%    16.8 mV         1.45% on each rail (10.2 mV), passes          "Top IR drop"
-both levels added   3%      21 mV           VDD 1.63%, VSS 1.69%, passes                  ``make targets``
-==================  ======  ==============  ============================================  =====================================
+The measured figures are those of clean build 5 (run record "Clean build,
+fifth run"): sign-off's ir check, which gives the worse rail, for each level,
+and ``make targets`` and ``make targets-eco`` for the sum.
 
-Sign-off gives 160.0 mW for the top and 28.2 mW for one slice at 925.9 ps
-(``runs/signoff.csv``).
+==================  ======  ==============  ============================================
+budget              limit   at 0.7 V (TT)   measured, base (ECO)
+==================  ======  ==============  ============================================
+slice               0.6%    4.2 mV          0.28% (0.29%), passes
+top                 2.4%    16.8 mV         1.50% (1.55%), passes
+both levels added   3%      21 mV           VDD 1.76%, VSS 1.73% (1.82%, 1.79%), passes
+==================  ======  ==============  ============================================
+
+Sign-off gives 164.2 mW for the top and 29.2 mW for one slice at 925.9 ps in
+clean build 5 (``runs/signoff.csv``).
 
 Views
 -----
@@ -438,5 +445,6 @@ are the rows of ``signoff/pending``, and the README's table "Targets and
 results" gives the measured figures with the build and run of each. For the
 integrator: the loaded latency (mean E+9.8 under the workload) exceeds the
 8-cycle bound, which holds only under the condition in the interface
-specification; and the top pin to slice clock pin delay is up to 1.9 ps over
-the plan's 245 ps share on two slices, within the 595 ps total.
+specification (run record "Latency under load"); and in clean build 5 the top
+pin to slice clock pin delay is up to 1.9 ps over the plan's 245 ps share on
+two slices, within the 595 ps total.

@@ -202,7 +202,9 @@ acknowledge handshake. It is recorded at one ``hclk`` edge, at most four
 ``hclk`` cycles after the core cycle in which it happened. Events of one kind
 that happen while that kind's handshake is in progress are merged into one
 further recording when it ends, so one recording can stand for many core
-events.
+events. A merged event is recorded at most nine ``hclk`` and five ``clk``
+cycles after the core cycle in which it happened, or twelve and seven where
+signals of the handshake change close to clock edges.
 
 At the edge where an event is recorded:
 
@@ -220,9 +222,9 @@ change the pending bits or ``irq``. An event recorded at the edge that ends a
 write to EVT_MASK is judged by the old mask. A read returns the value before the edge
 that ends its data phase.
 
-So the interrupt service order is: read EVT_PENDING, handle and clear the bits
-it shows, then write IRQ. An event after the read raises ``irq`` again or keeps
-it high, so no event is lost.
+So the interrupt service order is: write IRQ, read EVT_PENDING, clear the bits
+it shows, then handle them. An event recorded after the write to IRQ raises
+``irq`` again, and one of a kind being cleared is handled with it.
 
 Timeouts
 ~~~~~~~~
@@ -231,9 +233,32 @@ The core uses a copy of the four TIMEOUT values, sent from the fabric domain as
 one 64-bit word with a request and acknowledge handshake. A write to any
 TIMEOUT register starts a transfer of all four. A write made while a transfer
 is in progress is sent by a further transfer after it ends. A read returns the
-fabric value at once. The core's copy changes in one cycle, at most about
-eight ``hclk`` cycles after the write, and keeps its old values until then. A
-new value applies from the next age check of each segment (see Age flush).
+fabric value at once. The core's copy changes in one cycle and keeps its old
+values until then. A new value applies from the next age check of each
+segment (see Flush).
+
+For a write at ``hclk`` edge W (the edge that ends its data phase) and for the
+resets, the values reach the core's copy as follows:
+
+======================================  ===================================================
+case                                    the core's copy holds the values
+======================================  ===================================================
+write at W, no transfer in progress     the transfer starts at the ``hclk`` edge after W,
+                                        and the copy changes at the third ``clk`` edge
+                                        after the start
+write at W during a transfer            at most 6 ``hclk`` and 9 ``clk`` cycles after W
+core reset                              at most 6 ``hclk`` and 9 ``clk`` cycles after the
+                                        ``clk`` edge at which the core logic leaves reset
+fabric reset                            the transfer of the reset values starts at the
+                                        second ``hclk`` edge after the first one that
+                                        samples ``hresetn`` high, and the copy changes at
+                                        the third ``clk`` edge after the start
+======================================  ===================================================
+
+Where a signal of the handshake changes close to an edge of the clock that
+samples it, that crossing can take one cycle more. The first and last rows
+then give the fourth ``clk`` edge after the start, the second row 8 ``hclk``
+and 12 ``clk`` cycles, and the third 8 ``hclk`` and 11 ``clk`` cycles.
 
 Clocks and resets
 -----------------
@@ -244,16 +269,17 @@ Core reset
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. Its assertion then passes two more ``clk`` flops, so that no
 flop's input changes between clock edges. The port ready flops
-(``prod_ready``, ``crd_ready``) and the egress valid flops are cleared one
-cycle before the logic behind them. In ``clk`` edges after ``rst_n`` falls:
+(``prod_ready``, ``crd_ready``) and the egress valid and header flops are
+cleared one cycle before the logic behind them. In ``clk`` edges after
+``rst_n`` falls:
 
 =========  ===================================================================
 edge       effect
 =========  ===================================================================
 0          the synchronizer output falls as ``rst_n`` falls
 1 to 2     assertion passes the two assertion stages
-3          ``prod_ready``, ``crd_ready``, ``egr_valid`` and the header valid bits
-           are cleared
+3          ``prod_ready``, ``crd_ready``, ``egr_valid`` and the whole header of
+           every lane are cleared
 4          every other core flop is reset, slices included (each slice's reset
            comes from its own top flop, a copy of the last assertion stage)
 =========  ===================================================================
@@ -463,11 +489,11 @@ takes full segments ahead of aged ones, but after four full segments have been
 picked while an aged segment was ready, it picks an aged one next. A segment
 that is both full and aged counts as full. The run of four counts only full
 picks made while an aged segment of a class not already open was ready, and
-it starts again when an aged segment is picked or none is ready. Within each
-kind the picker goes round the segment numbers from the one after its last
-pick of that kind, starting at segment 0 after reset. It
-picks only when a flush stream is free, a staging slot credit is held, and the
-segment's class differs from that of any segment already open.
+it starts again when an aged segment is picked or no aged segment, of any
+class, is ready. Within each kind the picker goes round the segment numbers
+from the one after its last pick of that kind, starting at segment 0 after
+reset. It picks only when a flush stream is free, a staging slot credit is
+held, and the segment's class differs from that of any segment already open.
 
 From the cycle after the pick, the merge takes no entry for the picked segment.
 The segment opens in the first cycle in which M holds no message for it: its

@@ -156,8 +156,12 @@ Other records
 -------------
 
 Records that are not flow runs: `scan-out paths and the ECO top's abstract`_
-(two fixes tried on the clean build's databases) and `surviving mutants`_
-(the bench's new runs and the mutants bars before and after).
+(two fixes tried on the clean build's databases), `surviving mutants`_
+(the bench's new runs and the mutants bars before and after), `egress header
+at a core reset`_ (the bench's new checks on the lane header and the first
+AHB phase after a fabric reset, each failing on a bad RTL copy) and
+`global-route overflow count`_ (what the router writes, and the stage's new
+count with its cases).
 
 Run times
 ---------
@@ -191,3 +195,5 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _slice stamp clocks: slice_stamp_clocks.rst
 .. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst
 .. _surviving mutants: surviving_mutants.rst
+.. _egress header at a core reset: egress_header_reset.rst
+.. _global-route overflow count: global_route_overflow.rst
