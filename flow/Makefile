@@ -209,3 +209,8 @@ FORCE:
 # one checkpoint by name, e.g. make slice/3_1_global_place.odb
 slice/%: $(ROOT)/$(B)/amq_slice/% ;
 top/%: $(ROOT)/$(B)/amq/% ;
+
+# clk arrivals at the slice clock pins and the top's own registers, on the routed top's slow view
+.PHONY: clock-points
+clock-points: $(ROOT)/$(B)/amq/views/amq.lef
+	$(call OPENROAD,amq,clock_points,clock_points.tcl,CORNER=slow CHECKPOINT=6_final.odb SPEF=$(B)/amq/views/amq_slow.spef)

@@ -80,3 +80,30 @@ congested_empty_report      GRT-0115, empty           error        0
 With the new procedure every case gives its expected outcome (GRT OVERFLOW
 PASS). With release 1.0's count put in its place, the last six fail (GRT
 OVERFLOW FAIL 6 of 10 cases).
+
+On release 1.0's inputs
+-----------------------
+
+Clean build 6 ran the new stage on its slice (``4_1_cts.odb``, the slice's
+RTL and flow being release 1.0's up to this stage). We ran release 1.0's
+stage (commit ``5bb7ea0``) twice on a copy of the same ``4_1_cts.odb``, at
+eight threads like the build. The stage's outputs compare as follows
+(``md5sum``, and ``write_def`` for the database's contents):
+
+==========================  ========================  ========================
+output                      new stage against 1.0's   1.0's stage, run twice
+==========================  ========================  ========================
+``5_1_grt.guide``           equal                     equal
+``grt_summary.txt``         equal (0 gcells)          equal
+DEF of ``5_1_grt.odb``      equal                     not compared
+``5_1_grt.odb``             28 to 50 bytes differ     54 bytes differ
+stage log                   equal but the router's    not compared
+                            run time (26 s, 27 s)
+==========================  ========================  ========================
+
+The database files differ in the order of two four-byte entries of one
+table, and release 1.0's own stage gives such a difference between two runs
+on the same input, so it is not the change's. The routes, the placement and
+the count are the same. The slice's later stages read the guides and the
+database, and clean build 6's sign-off figures of the slice are compared with
+``runs/signoff.csv`` in record "Clean build, sixth run".

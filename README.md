@@ -23,6 +23,22 @@ south edge.
 
 ## Status
 
+**At this commit the top is not signed off.** Commit `0947bce` changed the
+top's RTL so that a core reset clears each lane's whole egress header at the
+third edge, with its valid bit (before, first, last and length stayed set for
+one cycle with valid low), and the global-route stage now stops when a
+congested route leaves no report (record "Global-route overflow count
+without its report"). Clean build 6 (runs/clean_build_6.rst, `make signoff`
+of `0947bce` from a clean clone, 4 h 28 min) laid the top out again:
+**SIGNOFF PASS** `amq_slice` and `amq_slice_eco` with every figure equal to
+release 1.0's, but **SIGNOFF FAIL** `amq` and `amq_eco` on clocks (clock pin
+slew 69.1 ps at TT against 60 on 3 of 4,394 pins behind the ingress
+broadcast clock gates; setup +31.2 ps, hold +4.7 ps), and the top's clock
+tree check and flat timing (hold -3.9 ps at SS, -4.1 ps at 888.9 ps) fail.
+These stay in `signoff/pending` until the top is laid out again. Release 1.0
+below is the last signed-off design; its top still shows the one-cycle
+header fault at a core reset.
+
 **Release 1.0** is commit `5e964e0`: its figures come from clean build 5,
 one uninterrupted `make signoff THREADS=8 ROUTE_THREADS=8 JOBS=8` of that
 commit from a clean clone with an empty `build/` and an empty HOME
@@ -93,8 +109,9 @@ from the transaction model.
 
 ## What is closed and what is open
 
-Closed: the specification, the models, the RTL of both levels (frozen at
-`d6c815f`), the testbench with coverage in CI, the constraints of both levels
+Closed: the specification, the models, the RTL of both levels (the slice's
+frozen at `d6c815f`, the top's last changed in `0947bce`, where a core reset
+clears the whole egress header with its valid bit), the testbench with coverage in CI, the constraints of both levels
 and modes, the flow of both levels to GDS and views, the outline goals of
 both levels, the top's supply drop (record "Top IR drop"), the repair on
 extracted parasitics after routing at both levels (record "Top repair after
@@ -128,9 +145,7 @@ equivalent at `amq` (record "Surviving mutants" gives the argument), and the
 slice's `restamp[10]` stuck at 0, which only the 131,521-cycle
 `make long-bench` run shows, over the bench's budget of a run.
 
-Known weaknesses: the global-route stage reads overflow from the report of its
-last incremental route, which the router did not write although it ended
-congested (record "Slice outline at 53%"); the tree, global-route and view
+Known weaknesses: the tree, global-route and view
 stages still read the constraints before their parasitics, so their port
 budgets count from a reference register chosen without wires (the repair
 after routing, which sign-off follows, does not); the register block sits by
