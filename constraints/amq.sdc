@@ -59,11 +59,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set fabric_outside [at_mean_arrival hclk]
 
+# The budgets below hold at sign-off. The flow's hold repair after routing sets input_hold_extra
+# (ps) to mend the core inputs' hold as if their data came that much earlier (flow/amq.tcl).
+set core_in_min [expr {[info exists ::input_hold_extra] ? -$::input_hold_extra : 0}]
+
 # producers, south edge: 50% in and out
 set producer_in [get_ports {prod_valid[*] prod_msg[*]}]
 set producer_out [get_ports {prod_ready[*] prod_busy[*]}]
 set_input_delay {*}$core_outside -max [expr {0.50 * $clk_period_now}] $producer_in
-set_input_delay {*}$core_outside -min 0 $producer_in
+set_input_delay {*}$core_outside -min $core_in_min $producer_in
 set_output_delay {*}$core_outside -max [expr {0.50 * $clk_period_now}] $producer_out
 set_output_delay {*}$core_outside -min 0 $producer_out
 
@@ -75,7 +79,7 @@ set_output_delay {*}$core_outside -min 0 $egress
 # credit return, north centre: 45% in, crd_ready 40% out
 set credit_in [get_ports {crd_valid crd_dest[*] crd_count[*]}]
 set_input_delay {*}$core_outside -max [expr {0.45 * $clk_period_now}] $credit_in
-set_input_delay {*}$core_outside -min 0 $credit_in
+set_input_delay {*}$core_outside -min $core_in_min $credit_in
 set_output_delay {*}$core_outside -max [expr {0.40 * $clk_period_now}] [get_ports crd_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports crd_ready]
 
@@ -97,7 +101,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max [expr {0.40 * $clk_period_now}] [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min $core_in_min [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max [expr {0.40 * $clk_period_now}] [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fabric_outside -max [expr {0.40 * $hclk_period_now}] [get_ports {scan_in[19]}]

@@ -80,7 +80,7 @@ $(call stage,$(1),3_place,3_3_repair_design.odb,repair_timing.tcl)
 $(call stage,$(1),4_1_cts,3_place.odb,cts_$(1).tcl,$($(1)_CTS_EXTRA),,flow/scan_restitch.tcl)
 $(call stage,$(1),5_1_grt,4_1_cts.odb,global_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_enable_tree.tcl flow/grt_overflow.tcl)
 $(call stage,$(1),5_2_route,5_1_grt.odb,detail_route.tcl,,THREADS=$(ROUTE_THREADS))
-$(call stage,$(1),5_3_post_route,5_2_route.odb,post_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_out_paths.tcl flow/clock_rebalance.tcl)
+$(call stage,$(1),5_3_post_route,5_2_route.odb,post_route.tcl,,THREADS=$(ROUTE_THREADS),flow/scan_out_paths.tcl flow/clock_rebalance.tcl $($(1)_POST_ROUTE_SCRIPTS))
 $(call stage,$(1),6_1_fill,$(ROUTED_$(1)),fill.tcl,,ROUTED=$(ROUTED_$(1)),,$(ROUTED_$(1)))
 $(call stage,$(1),6_final,6_1_fill.odb,final.tcl)
 
@@ -160,6 +160,8 @@ $(eval $(call content_sum,$(ROOT)/$(B)/amq/sums/slice_timing.sum,$(addprefix bui
 $(ROOT)/$(B)/amq/sums/slice_timing.sum: $(SLICE_VIEWS)
 amq_FLOORPLAN_EXTRA = $(ROOT)/$(B)/amq/sums/slice_abstract.sum
 amq_CTS_EXTRA = $(ROOT)/$(B)/amq/sums/slice_timing.sum
+# the top's own steps in the repair after routing, sourced by flow/post_route.tcl
+amq_POST_ROUTE_SCRIPTS = flow/post_route_amq.tcl
 amq_LEFS = $(ROOT)/$(B)/amq_slice/views/amq_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 amq_GDS = $(B)/amq_slice/6_final.gds
 amq_EMPTY = fakeregfile_.*|fakeram_.*

@@ -170,3 +170,6 @@ set signal_slew_reroute 315
 
 # global route: capacity held back on M2 to M7
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The top's own steps in the repair after routing (flow/post_route_amq.tcl).
+set post_route_script flow/post_route_amq.tcl

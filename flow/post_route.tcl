@@ -106,6 +106,18 @@ foreach net [$block getNets] {
 # global route first gives it routes to mark.
 global_route -congestion_iterations 30 -allow_congestion
 
+# A level's own steps (the script named by post_route_script in its settings, not in an ECO round)
+# may define these; as defined here they change nothing. The clock hook may resize the drivers of
+# the slow clock nets found above; it runs after the cells and nets were recorded, so that resized
+# cells move and their nets are routed again. The hold hooks run around the hold repair.
+proc post_route_clock_hook {slow_clock_nets} {}
+proc post_route_hold_begin {} {}
+proc post_route_hold_end {} {}
+if {[info exists post_route_script] && ![info exists eco_round]} {
+  source $post_route_script
+  post_route_clock_hook $slow_clock_nets
+}
+
 # The top's register groups behind delay chains, balanced again on the extracted parasitics
 # (flow/clock_rebalance.tcl). Not in an ECO round, which may only resize clock buffers.
 if {[info exists clock_rebalance_window] && ![info exists eco_round]} {
@@ -152,7 +164,9 @@ if {[info exists eco_round]} {
 }
 
 if {![info exists eco_round]} {
+  post_route_hold_begin
   repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin 0 -max_buffer_percent 10
+  post_route_hold_end
 }
 set_dont_use [get_lib_cells $hold_delay_cells]
 
@@ -253,9 +267,12 @@ if {![dict size $dirty] && !$removed && [info exists ::env(SPEF)]} {
 # clock nets are held to M4 and up, and with clock nets cleared, or on a database whose repair had
 # routed some clock nets as signal nets, the detailed route diverged in its first pass (548,830
 # to 1,192,144 violations, once a crash); with every clock net a signal net for the route, it
-# converged.
+# converged. With post_route_clock_layers set, the global route still sees them as clock nets, so
+# that the clock nets above the leaves keep the clock layers, and they become signal nets for the
+# detailed route only.
 set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
-foreach net $clock_nets { $net setSigType SIGNAL }
+set clock_layers [expr {[info exists post_route_clock_layers] && $post_route_clock_layers && ![info exists eco_round]}]
+if {!$clock_layers} { foreach net $clock_nets { $net setSigType SIGNAL } }
 
 set kept [dict create]
 foreach net [$block getNets] {
@@ -263,6 +280,7 @@ foreach net [$block getNets] {
   dict set kept [$net getName] [dict get $routed_guides [$net getName]]
 }
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/congestion_post_route.rpt
+if {$clock_layers} { foreach net $clock_nets { $net setSigType SIGNAL } }
 dict for {name guides} $kept {
   set net [$block findNet $name]
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
