@@ -88,6 +88,9 @@ set trunk_drop 6.0
 set trunk_repeat 90.0
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_split_span 60.0
+# A register or clock gate whose clock pin lies more than clock_far_sink (um) from its net's driver
+# gets a leaf buffer beside it (flow/cts_amq.tcl, far_sinks).
+set clock_far_sink 35.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_regfile_early 60.0
 set clock_root_step 22

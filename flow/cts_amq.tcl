@@ -286,6 +286,64 @@ foreach iterm $regfile_pins {
     [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 2.0}]]
   $iterm connect $net
 }
+# Far sinks. The builder placed some leaf drivers away from their loads, and moving a mixed net's
+# flops behind a chain of their own (delay_registers, below) leaves its clock gates on a driver
+# placed for the whole group: in a trial top, a leaf buffer reached its five flops in the ingress
+# band from 48 to 84 um away (up to 83 ps of clock pin slew at TT on estimated wires), a split
+# buffer drove the broadcast gates of ingress 0 and 3 from 70 um on either side, and in clean
+# build 6 that gate of ingress 3 saw 105.6 ps routed. Register and clock gate clock pins further
+# than clock_far_sink from their driver get a leaf buffer at the middle of each group of them
+# within clock_cluster_diameter, fed from the same net. The trunk's nets to the slices stay as
+# they are. Run before the balancing, which then times the new stage, and again before its last
+# round, for the gates that delay_registers left behind.
+proc far_sinks {tag} {
+  global block dbu clock_far_sink clock_cluster_diameter clock_leaf_buffer trunk_nets
+  set limit [expr {$clock_far_sink * $dbu}]
+  set diameter [expr {$clock_cluster_diameter * $dbu}]
+  set added 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_nets [$net getName]] >= 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|CKINV|INV)} [$master getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $x $y $iterm] }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] x0 y0
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load x y
+        if {abs($x - $x0) + abs($y - $y0) <= $diameter} { lappend group $load } else { lappend rest $load }
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+      }
+      set out [clock_buffer $clock_leaf_buffer $net [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr added
+      incr moved [llength $group]
+      set far $rest
+    }
+  }
+  puts "far clock sinks ($tag): $moved pins over $clock_far_sink um from their driver, $added leaf buffers"
+}
+far_sinks "before balancing"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -381,6 +439,10 @@ if {$count > 0} {
 }
 estimate_parasitics -placement
 foreach round {1 2 3} {
+  if {$round == 3} {
+    far_sinks "before round 3"
+    estimate_parasitics -placement
+  }
   set lags [leaf_lags [leaf_arrivals clk]]
   set values [dict values $lags]
   puts [format "round %d: %d leaves, %.1f to %.1f ps short of their aims" $round [llength $values] \

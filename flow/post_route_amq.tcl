@@ -8,8 +8,9 @@
 #   own sign-off met hold on every path.
 
 # Slow clock nets (a sink over clock_slew_reroute at the slowest corner loaded) get a driver one
-# size up, besides being routed again: routing alone does not bound their slew. The trunk's
-# buffers stay as they are, since they set the slices' arrival. A clock gate keeps its function.
+# size up, besides being routed again: routing alone does not bound their slew. The buffers at the
+# slice clock pins stay as they are, since they set the slices' arrival. A clock gate keeps its
+# function.
 set clock_upsize_steps {
   BUFx2 BUFx4
   BUFx4 BUFx8
@@ -27,7 +28,11 @@ proc post_route_clock_hook {slow_clock_nets} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {[string match clkbuf_trunk_* [$inst getName]]} continue
+    set slice_pin 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "amq_slice"} { set slice_pin 1 }
+    }
+    if {$slice_pin} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|ICG)(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} continue
     if {![dict exists $clock_upsize_steps $kind$size]} continue
