@@ -30,8 +30,8 @@ level          die (um)                routing layers       supply pins     macr
 
 The base build runs the core clock ``clk`` at 925.9 ps (1.08 GHz), and a
 timing ECO on the routed databases raises it to 888.9 ps (1.125 GHz). Both
-levels are signed off at both clocks in clean build 5, the release build (see
-Open items). The measured figures of both builds, with the run and commit
+levels are signed off at both clocks in clean build 7, the build of release
+1.0.1 (see Open items). The measured figures of both builds, with the run and commit
 that made each, are in the table "Targets and results" of the README,
 and the open items in ``signoff/pending``; these notes give the limits and
 what an integrator must do with them, and quote a measured figure only where
@@ -223,41 +223,37 @@ arrivals. The figures of the whole hierarchy are flat timing of both levels
      - clean build, run record
    * - ``clk`` insertion, top pin to any sink
      - 595 ps
-     - 544.8 ps at SS, 351.9 ps at FF, 422.1 ps at TT (base)
-     - 5, "Clean build, fifth run"
+     - 565.9 ps at SS, 360.2 ps at FF, 434.9 ps at TT (base)
+     - 7, "Clean build, seventh run"
    * - ``clk`` skew across the hierarchy
      - 100 ps
-     - 65.3 ps at SS, 38.1 ps at FF, 47.1 ps at TT (base)
-     - 5, "Clean build, fifth run"
+     - 77.6 ps at SS, 37.7 ps at FF, 51.3 ps at TT (base)
+     - 7, "Clean build, seventh run"
    * - top pin to a slice clock pin
      - 245 ps (aim 200)
-     - 243.1 to 246.9 ps at SS over the four pins (routed, extracted): two
-       pins over the plan's share by up to 1.9 ps, inside the 595 ps total
-     - 5, read in the views session's extraction (in no run record)
+     - 251.8 to 253.7 ps at SS over the four pins (routed, extracted): all
+       four over the plan's share by 6.8 to 8.7 ps, inside the 595 ps total
+     - 7, "Clean build, seventh run" (``make -C flow clock-points``)
    * - insertion from the slice clock pin, skew inside a slice
      - 350 ps (aim 300), 80 ps
      - 329.9 ps latest at SS, skew 60.7 ps (slice clock tree check)
-     - 4 and 5, "Clean build, fourth run"
+     - 7, "Clean build, seventh run"
    * - clock pin slew at TT
      - 60 ps
-     - slice 54.3 ps; top 38.4 ps
-     - 4 and 5, "Clean build, fourth run"
+     - slice 54.3 ps; top 30.3 ps
+     - 7, "Clean build, seventh run"
    * - skew over the port registers at SS (sign-off)
      - 46.3 ps
-     - passes at both levels (sign-off clocks)
-     - 5, "Clean build, fifth run"
+     - slice 21.0 ps, top 29.6 ps (sign-off clocks)
+     - 7, "Clean build, seventh run"
    * - ``hclk`` insertion and skew
      - 595 ps, 100 ps (flow targets)
-     - 239.3 and 17.4 ps at SS, 149.4 and 10.4 ps at FF, 180.8 and 12.1 ps at
+     - 236.8 and 33.9 ps at SS, 147.6 and 18.3 ps at FF, 178.8 and 23.4 ps at
        TT
-     - 5; skew at SS in "Top port register skew" (same database), the rest
-       in no run record
+     - 7, "Clean build, seventh run" (``make clock-check``)
 
-Clean build 5 (record "Clean build, fifth run"), the release build, repeats
-the databases of clean build 4 byte for byte, and its own checks gave the
-same figures. The rows that name both builds are listed only in the fourth
-run's record. At 888.9 ps the ECO top of clean build 5 gives 545.1 ps of
-insertion and 63.7 ps of skew at SS (``make flat-eco``). The top's flops
+At 888.9 ps the ECO top of clean build 7 gives 566.1 ps of insertion and
+76.2 ps of skew at SS (``make flat-eco``). The top's flops
 are aimed band by band from the routed arrivals of an earlier tree (run
 record "Top clock tree"), and after routing the groups behind delay chains
 that came out more than 20 ps from the median register are moved by whole
@@ -265,9 +261,9 @@ stages (run record "Top port register skew").
 
 Because the port budgets count from the mean arrival at the block's
 registers, that mean is the number to balance the tiles, the NIC and the
-fabric against. On the top of clean build 5 the clock tree check reaches the
-top's own ``clk`` registers at 502.0 to 544.1 ps at SS (run record "Top port
-register skew", on the same database). Each Liberty view also carries its
+fabric against. On the top of clean build 7 the clock tree check reaches the
+top's own ``clk`` registers at 520.4 to 565.9 ps at SS, mean 537.2 ps (run
+record "Clean build, seventh run"). Each Liberty view also carries its
 level's clock tree latency from
 the ``clk`` pin at its corner (``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the top's own tree is balanced against the
@@ -315,8 +311,8 @@ chains       through         clock   length (flops)              source
 4s to 4s+3   slice s         clk     1,259 (chain 0), 1,260      clean build 5, scan check: 5,039 scan
                                      (chains 1 to 3)             flops in equal shares (run record
                                                                  "Clean build, fifth run")
-16 to 18     top core        clk     1,401 to 1,402              clean build 1, scan check
-                                                                 (``runs/excerpts/flat_and_targets.txt``)
+16 to 18     top core        clk     1,401 to 1,402              clean build 7, scan check (run
+                                                                 record "Clean build, seventh run")
 19           top fabric      hclk    187                         the same
 ===========  ==============  ======  ==========================  ========================================
 
@@ -352,8 +348,8 @@ The static drop limit is 3% on each rail, shared as 0.6% inside the slice and
 the two levels add. Each SRAM and each register file counts 2.0 mW in the
 analysis.
 
-The measured figures are those of clean build 5 (run record "Clean build,
-fifth run"): sign-off's ir check, which gives the worse rail, for each level,
+The measured figures are those of clean build 7 (run record "Clean build,
+seventh run"): sign-off's ir check, which gives the worse rail, for each level,
 and ``make targets`` and ``make targets-eco`` for the sum.
 
 ==================  ======  ==============  ============================================
@@ -361,11 +357,11 @@ budget              limit   at 0.7 V (TT)   measured, base (ECO)
 ==================  ======  ==============  ============================================
 slice               0.6%    4.2 mV          0.28% (0.29%), passes
 top                 2.4%    16.8 mV         1.50% (1.55%), passes
-both levels added   3%      21 mV           VDD 1.76%, VSS 1.73% (1.82%, 1.79%), passes
+both levels added   3%      21 mV           VDD 1.76%, VSS 1.72% (1.82%, 1.78%), passes
 ==================  ======  ==============  ============================================
 
-Sign-off gives 164.2 mW for the top and 29.2 mW for one slice at 925.9 ps in
-clean build 5 (``runs/signoff.csv``).
+Sign-off gives 164.7 mW for the top and 29.2 mW for one slice at 925.9 ps in
+clean build 7 (run record "Clean build, seventh run").
 
 Views
 -----
@@ -435,9 +431,9 @@ present where the SDC is read.
 Open items
 ----------
 
-Release 1.0 is commit ``5e964e0``. Both levels in both revisions are built
+Release 1.0.1 is commit ``32618fd``. Both levels in both revisions are built
 by one uninterrupted ``make signoff`` from a clean checkout and signed off
-(fifth clean build: ``signoff`` passes every check at the four
+(seventh clean build: ``signoff`` passes every check at the four
 configurations, also with ``--release``, and so do flat timing in both modes
 at every corner in both revisions, the scan check, the clock tree check, the
 target checks and the ECO count). The open items, each with its figure, its attempts and what limits it,
@@ -445,6 +441,6 @@ are the rows of ``signoff/pending``, and the README's table "Targets and
 results" gives the measured figures with the build and run of each. For the
 integrator: the loaded latency (mean E+9.8 under the workload) exceeds the
 8-cycle bound, which holds only under the condition in the interface
-specification (run record "Latency under load"); and in clean build 5 the top
-pin to slice clock pin delay is up to 1.9 ps over the plan's 245 ps share on
-two slices, within the 595 ps total.
+specification (run record "Latency under load"); and in clean build 7 the top
+pin to slice clock pin delay is 6.8 to 8.7 ps over the plan's 245 ps share on
+all four slices, within the 595 ps total.

@@ -78,6 +78,10 @@ top, current RTL              top    placement       +41.1     0         +9.9   
 `clean build 5`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
 `clean build 5`_ top          top    routed, filled  +16.6     0         +5.0    0         0       3,781.5    not read
 `clean build 5`_ top ECO      top    ECO, filled     +14.8     0         +5.1    0         0       3,781.5    not read
+`clean build 7`_              slice  routed, filled  +31.8     0         +6.1    0         0       3,919.5    53.33%
+`clean build 7`_ ECO          slice  ECO, filled     +14.0     0         +6.0    0         0       3,919.5    53.33%
+`clean build 7`_ top          top    routed, filled  +8.1      0         +3.6    0         0       3,773.9    not read
+`clean build 7`_ top ECO      top    ECO, filled     +16.0     0         +4.0    0         0       3,773.9    not read
 ============================  =====  ==============  ========  ========  ======  ========  ======  =========  ===========
 
 From the clock tree on, clocks are propagated and the figures of a row are
@@ -161,7 +165,9 @@ Records that are not flow runs: `scan-out paths and the ECO top's abstract`_
 at a core reset`_ (the bench's new checks on the lane header and the first
 AHB phase after a fabric reset, each failing on a bad RTL copy) and
 `global-route overflow count`_ (what the router writes, and the stage's new
-count with its cases).
+count with its cases). `Clean build 6`_ laid the top out from the changed RTL
+and missed the top's clock pin slew and flat hold; its causes and the flow's
+answer are in `clean build 7`_, which signs off release 1.0.1.
 
 Run times
 ---------
@@ -191,6 +197,8 @@ With four threads, the slice takes about 1.5 minutes to synthesize and
 .. _clean build 3: clean_build_3.rst
 .. _clean build 4: clean_build_4.rst
 .. _clean build 5: clean_build_5.rst
+.. _clean build 7: clean_build_7.rst
+.. _clean build 6: clean_build_6.rst
 .. _top port skew: top_port_skew.rst
 .. _slice stamp clocks: slice_stamp_clocks.rst
 .. _scan-out paths and the ECO top's abstract: scan_out_and_eco_abstract.rst
