@@ -66,8 +66,9 @@ which the bound holds (see "What is closed and what is open").
 Release 1.0 (commit `5e964e0`, clean build 5, runs/release.rst) is
 superseded: its top shows the one-cycle header fault at a core reset.
 
-CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-`32618fd` in 901 s (run on this machine beside the build).
+CI (`.ci/run` from a clean clone with an empty HOME, run on this machine)
+passed on commit `32618fd` in 901 s beside the build, and on `008fcdd`, the
+last commit with run records, in 788 s.
 
 ## Targets and results
 
